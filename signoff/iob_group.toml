@@ -1,0 +1,46 @@
+include = "signoff/iob_group.limits.toml"
+design = "designs/iob_group.json"
+
+[files]
+synth = "build/iob_group/1_synth.v"
+odb = "build/iob_group/6_final.odb"
+gds = "build/iob_group/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iob_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iob_group.shift.sdc"]
+
+[sim]
+models = ["tb/iob_delay_cell_model.sv"]
+
+# Group budgets, derived in doc/spec.rst
+[[timing.port]]
+name = "pad_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+both_edges = true
+against = "mean"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
