@@ -229,8 +229,9 @@ the fabric takes it with ``word_clk_out`` at ``W3``.
 
 Transmit latency is 3. The fabric launches a word on ``fab_tx_data`` (and its
 ``fab_tx_t``) just after word edge ``W0``, and the bank samples it at ``W1``.
-Bit 0 of that word is driven on ``pad_o`` from just after ``W3``; in DDR bit 1
-follows the falling edge after ``W3``, and so on.
+Bit 0 of that word leaves the output register just after ``W3`` and reaches
+``pad_o`` after the transmit delay line, which at tap 0 is a single pair of
+cells. In DDR bit 1 follows the falling edge after ``W3``, and so on.
 
 The receive window is fixed to the word edge. With slip 0 the word complete
 at ``W0`` holds the ``R`` most recent bits that have reached the deserializer
@@ -330,7 +331,8 @@ consecutive taps whose count is at or below ``CAL_CTRL.threshold``. Of runs of
 equal length the lowest wins. The pin's receive tap is loaded with the run's
 centre, ``start + (length - 1) / 2`` rounded down. A pin with no such tap gets
 tap 0 and sets its group's ``CAL_STATUS.failed`` bit. The group's ``busy`` bit
-is 1 from the start until the last tap is loaded; ``done`` is then set.
+is 1 from the start until the last tap is loaded; ``done`` is then set. A start
+of group ``k`` clears its ``done`` and ``failed`` bits.
 
 A start of a group that is already busy is ignored. Core reset aborts a
 calibration; the SRAM contents are not reset. While a group calibrates its
@@ -384,12 +386,12 @@ listed read 0 and ignore writes.
      - SETTLE
      - core
      - RW
-     - ``[7:0]`` settle time in word cycles (4)
+     - ``[7:0]`` settle time in word cycles (8)
    * - 0x020
      - EYE_ADDR
      - core
      - RW
-     - ``[8:0]`` word address, ``[13:12]`` group (0)
+     - ``[8:0]`` word address, ``[13:12]`` group (0); at 64 taps or fewer bit 8 is ignored and reads 0
    * - 0x024
      - EYE_DATA
      - core
@@ -408,8 +410,8 @@ listed read 0 and ignore writes.
    * - 0x300 + 4p
      - PIN_STATUS[p]
      - core
-     - RO, write clears
-     - ``[15:0]`` PRBS error count, ``[19:16]`` slip of pin ``p``; any write clears the count
+     - RO, a write clears
+     - ``[15:0]`` PRBS error count, ``[19:16]`` slip of pin ``p``; any write clears the count and ends without error
 
 A MODE write with a ratio outside 4 to 10, or an odd ratio in DDR, ends with
 PSLVERR and changes nothing. So does a tap write of ``TAPS`` or more, a write
@@ -461,7 +463,7 @@ Resets
    * - Reset asserted alone
      - What happens
    * - ``edge_rst_n``
-     - Every core register takes its reset value: taps 0, slips 0, error counts 0, MODE to DDR ratio 10, calibration aborted. The word divider stops, so ``word_clk`` and ``word_clk_out`` stay low. ``pad_o`` is 0, ``pad_t`` is 1 and ``fab_rx_data`` is 0. The fabric ports take no words. Core-side APB accesses end with PSLVERR; APB-side registers work as usual. The SRAMs keep their contents.
+     - Every core register takes its reset value: taps 0, slips 0, error counts 0, MODE to DDR ratio 10, calibration aborted. The word divider stops synchronously, so after at most two more pulses in the first three edge-clock cycles ``word_clk`` and ``word_clk_out`` stay low. ``pad_o`` is 0, ``pad_t`` is 1 and ``fab_rx_data`` is 0. The fabric ports take no words. Core-side APB accesses end with PSLVERR; APB-side registers work as usual. The SRAMs keep their contents.
    * - ``presetn``
      - The APB side returns to idle and SCRATCH to 0. The core keeps its configuration and traffic goes on. A core-side request that was pending is completed or dropped by the core. Until a round trip through the core's synchronizers shows that the old request and acknowledge are both low, new core-side accesses wait with ``apb_pready`` low; they then proceed as usual.
 
@@ -598,5 +600,7 @@ from ``edge_clk`` and ``word_phase``.
      - north
      - error count of that pin, registered
 
-Pulses on ``cal_*`` and ``cfg_*`` last one word cycle and are sampled at the
-group's word edge, which coincides with the bank's.
+The strobes ``cal_tap_wr``, ``cal_err_clear``, ``cfg_tap_wr`` and
+``cfg_err_clear`` last one word cycle. The other ``cal_*`` and ``cfg_*`` inputs
+are levels that are valid with their strobe or held between MODE writes. All of
+them are sampled at the group's word edge, which coincides with the bank's.

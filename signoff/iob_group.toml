@@ -28,6 +28,15 @@ against = "mean"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Released on a rising edge, reaches the falling-edge pad registers in half a cycle
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+against = "mean"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -1,0 +1,75 @@
+# iob_bank, scan shift
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Shift clocks, both from the tester at 20 MHz
+create_clock -name edge_clk -period 50.0 [get_ports edge_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks edge_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks edge_clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+set_clock_uncertainty -setup 1.0 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, which is used at every corner, so
+# their delays are derated by 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# Test mode makes the word-clock gates transparent, so no word clock is
+# defined, and passes the reset ports straight to the registers, so a 0
+# shifting through a reset synchronizer resets nothing.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable is held for the whole of a shift.
+set_case_analysis 1 [get_ports scan_en]
+
+taps_at_zero
+
+# Drivers, loads and slew
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {pad_o* pad_t*}]
+
+# The SRAMs' address and mask pins carry a 0.04 ns limit that no cell can
+# drive, so they are held to this design-wide limit instead.
+set_max_transition 0.75 [current_design]
+
+# Edge and word side, with the resets, which the tester drives on its clock
+set edge_outside [at_mean_arrival edge_clk]
+set edge_inputs [get_ports -filter "direction == input" {pad_* fab_* edge_rst_n test_mode scan_en}]
+set edge_outputs [get_ports -filter "direction == output" {pad_* fab_* word_clk_out}]
+set_input_delay {*}$edge_outside -max 10.0 $edge_inputs
+set_input_delay {*}$edge_outside -min 0.0 $edge_inputs
+set_output_delay {*}$edge_outside -max 10.0 $edge_outputs
+set_output_delay {*}$edge_outside -min 0.0 $edge_outputs
+
+# APB side
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports -filter "direction == input" {apb_* presetn}]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# Scan chains hold the registers of one clock each, so every scan port is
+# timed against both.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+foreach outside [list $edge_outside $apb_outside] {
+  set_input_delay {*}$outside -add_delay -max 10.0 $scan_inputs
+  set_input_delay {*}$outside -add_delay -min 0.0 $scan_inputs
+  set_output_delay {*}$outside -add_delay -max 10.0 $scan_outputs
+  set_output_delay {*}$outside -add_delay -min 0.0 $scan_outputs
+}
+
+# APB and core registers. No chain crosses between the two clocks, so the
+# functional crossings carry nothing while shifting. They are bounded by one
+# shift period, and hold is not checked.
+set_max_delay -ignore_clock_latency 50.0 -from [get_clocks pclk] -to [get_clocks edge_clk]
+set_max_delay -ignore_clock_latency 50.0 -from [get_clocks edge_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks edge_clk]
+set_false_path -hold -from [get_clocks edge_clk] -to [get_clocks pclk]
