@@ -43,6 +43,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 # enables and the reset synchronizers drive the resets.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is 0 in functional mode. Left free, it would time the scan
+# enable into the falling-edge pad flops in half a cycle, which only the
+# shift mode uses, at 50 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 taps_at_zero
 
 # Drivers, loads and slew

@@ -21,6 +21,11 @@ set_timing_derate -late 1.05
 # test_mode is 0 in functional mode, so the gate follows its enable.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is 0 in functional mode. Left free, it would time the scan
+# enable into the falling-edge pad flops in half a cycle, which only the
+# shift mode uses, at 50 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 taps_at_zero
 
 # Drivers, loads and slew

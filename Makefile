@@ -1,0 +1,145 @@
+# Implementation flow of the I/O bank
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD_DIR := build
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# Yosys's abc hangs with a long TMPDIR.
+export TMPDIR := /tmp
+export BUILD_DIR THREADS
+export QT_QPA_PLATFORM := offscreen
+
+GROUP_SDC ?= constraints/iob_group.func.sdc
+
+.PHONY: all platform FORCE
+all: group
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a fresh checkout with new file dates rebuilds nothing.
+# $(1) files, $(2) further text to hash, such as settings sections and tool versions.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# The lines of a settings file under one stage heading, and for synthesis
+# also those above the first heading
+stage_headings := Synthesis|Floorplan|Power grid|Placement|Clock tree|Routing
+settings_section = awk -v stage='$(2)' 'BEGIN { on = (stage == "Synthesis") } \
+  /^\# ($(stage_headings))$$/ { on = ($$0 == "\# " stage) } on' $(1)
+
+yosys_version = $(YOSYS) -V
+openroad_version = $(OPENROAD) -version
+
+# One stage: logs its output and time, and shows the log's end on failure
+# $(1) stage name, $(2) command
+define run_stage
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(@D)/logs/$(1).log 2>&1; then tail -40 $(@D)/logs/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(@D)/reports/runtime.txt
+endef
+
+# Run-time copies of kit views
+platform: $(BUILD_DIR)/platform/.done
+
+$(BUILD_DIR)/platform/.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/scripts/platform.tcl \
+	  $$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/*.lef \
+	  $$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/*.lib,)
+
+$(BUILD_DIR)/platform/.done: $(BUILD_DIR)/platform/.stamp
+	tclsh flow/scripts/platform.tcl
+	@touch $@
+
+# Stage rules for one level
+# $(1) short name for targets, $(2) level (module and folder under flow/)
+define level_rules
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place clean-$(1)
+$(1)_dir := $(BUILD_DIR)/$(2)
+$(1)_rtl = $$(shell cat flow/$(2)/rtl.f)
+$(1)_json ?= designs/$(2).json
+
+$(1)-synth: $$($(1)_dir)/1_synth.v
+$(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
+$(1)-pdn: $$($(1)_dir)/3_pdn.odb
+$(1)-place: $$($(1)_dir)/4_place.odb
+# Through placement for now
+$(1): $(1)-place
+
+clean-$(1):
+	rm -rf $$($(1)_dir)
+
+$$($(1)_dir)/.stamps/synth: FORCE
+	$$(call stamp,flow/platform.tcl flow/scripts/synth.tcl flow/$(2)/rtl.f $$($(1)_json) $$($(1)_rtl), \
+	  $$(call settings_section,flow/$(2)/settings.tcl,Synthesis); $$(yosys_version);)
+
+$$($(1)_dir)/1_synth.v: $$($(1)_dir)/.stamps/synth
+	$$(call run_stage,1_synth,LEVEL=$(2) $$(YOSYS) -c flow/scripts/synth.tcl)
+
+$$($(1)_dir)/.stamps/floorplan: FORCE
+	$$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/floorplan.tcl flow/$(2)/floorplan.tcl, \
+	  $$(call settings_section,flow/$(2)/settings.tcl,Floorplan); $$(openroad_version);)
+
+$$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/1_synth.v $$($(1)_dir)/.stamps/floorplan
+	$$(call run_stage,2_floorplan,LEVEL=$(2) $$(OPENROAD) -no_init -exit flow/scripts/floorplan.tcl)
+
+$$($(1)_dir)/.stamps/pdn: FORCE
+	$$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/pdn.tcl flow/$(2)/pdn.tcl, \
+	  $$(call settings_section,flow/$(2)/settings.tcl,Power grid); $$(openroad_version);)
+
+$$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/2_floorplan.odb $$($(1)_dir)/.stamps/pdn
+	$$(call run_stage,3_pdn,LEVEL=$(2) $$(OPENROAD) -no_init -exit flow/scripts/pdn.tcl)
+
+$$($(1)_dir)/.stamps/place: FORCE
+	$$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/place.tcl $$($(1)_sdc) constraints/common.tcl, \
+	  $$(call settings_section,flow/$(2)/settings.tcl,Placement); $$(openroad_version);)
+
+$$($(1)_dir)/4_place.odb: $$($(1)_dir)/3_pdn.odb $$($(1)_dir)/.stamps/place
+	$$(call run_stage,4_place,LEVEL=$(2) SDC_FILES="$$($(1)_sdc)" $$(OPENROAD) -no_init -exit flow/scripts/place.tcl)
+endef
+
+group_sdc = $(GROUP_SDC)
+$(eval $(call level_rules,group,iob_group))
+
+# Views of the placed group for the bank. Figures that rest on them are
+# estimates until they are written from the routed group.
+GROUP_ABSTRACT_STAGE ?= 4_place
+group_views_dir := $(group_dir)/views
+group_views := $(group_views_dir)/iob_group.lef \
+  $(foreach corner,ss tt ff,$(group_views_dir)/iob_group_$(corner).lib)
+group_model_sdc := constraints/iob_group.model.sdc
+
+.PHONY: group-views bank-views
+group-views: $(group_views)
+bank-views: group-views
+
+$(group_views_dir)/.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/scripts/abstract.tcl $(group_model_sdc) constraints/common.tcl, \
+	  echo $(GROUP_ABSTRACT_STAGE); $(openroad_version);)
+
+$(group_views_dir)/iob_group.lef: $(group_dir)/$(GROUP_ABSTRACT_STAGE).odb $(group_views_dir)/.stamp
+	$(call run_stage,abstract_lef,LEVEL=iob_group VIEW=lef SOURCE_STAGE=$(GROUP_ABSTRACT_STAGE) \
+	  $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl)
+
+# One corner a session
+$(group_views_dir)/iob_group_%.lib: $(group_dir)/$(GROUP_ABSTRACT_STAGE).odb $(group_views_dir)/.stamp
+	$(call run_stage,abstract_$*,LEVEL=iob_group VIEW=$* SOURCE_STAGE=$(GROUP_ABSTRACT_STAGE) \
+	  SDC_FILES="$(group_model_sdc)" $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl)
+
+# Bank, with the groups and SRAMs as black boxes
+bank_json := design.json
+bank_sdc = constraints/iob_bank.func.sdc
+$(eval $(call level_rules,bank,iob_bank))
+
+$(bank_dir)/1_synth.v: $(BUILD_DIR)/platform/.done
+$(bank_dir)/2_floorplan.odb: $(BUILD_DIR)/platform/.done $(group_views)
+

@@ -1,0 +1,34 @@
+# iob_group settings by stage
+
+set design iob_group
+
+# Synthesis
+set rtl_list flow/iob_group/rtl.f
+set design_json designs/iob_group.json
+
+# Floorplan
+set floorplan_tcl flow/iob_group/floorplan.tcl
+set die_area {0 0 832 520}
+set core_margin 6.0
+set slice_width 52.0
+set signal_pin_layer met2
+set route_layers {met1 met4}
+set pad_rows 4
+set scan_enable scan_en
+
+# Power grid
+set pdn_tcl flow/iob_group/pdn.tcl
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_width 1.6
+set strap_offset 10.0
+
+# Placement
+set port_buffer sky130_fd_sc_hd__buf_4
+set place_padding 0
+set ocv_derate 0.05
+set place_density 0.70
+set setup_margin_ns 0.0
+set max_utilization 85
+set route_adjustment 0.3

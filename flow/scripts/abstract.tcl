@@ -1,0 +1,56 @@
+# Views of a hardened level for the level above: abstract LEF or one timing corner
+
+source flow/platform.tcl
+source flow/$::env(LEVEL)/settings.tcl
+set out_dir $::env(BUILD_DIR)/$::env(LEVEL)
+set view_dir $out_dir/views
+set source_stage $::env(SOURCE_STAGE)
+set view $::env(VIEW)
+set_thread_count $::env(THREADS)
+file mkdir $view_dir
+
+# One corner a session. With several corners loaded, every view gets the
+# slow corner's clock-to-output, which would hide hold misses at the top.
+array set view_libs [list ss $slow_lib tt $typical_lib ff $fast_lib]
+if {$view ne "lef"} {
+  read_liberty $view_libs($view)
+}
+read_db $out_dir/$source_stage.odb
+
+# Abstract
+if {$view eq "lef"} {
+  set lef $view_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef.tmp
+
+  # The abstract has no antenna figures, so the top's router would leave long
+  # nets into the block unprotected. Each input is given the gate area that
+  # the SRAM copies get.
+  set in [open $lef.tmp r]
+  set text [read $in]
+  close $in
+  set count [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "\\0\n\\1ANTENNAGATEAREA 0.06 ;" text]
+  puts "ANTENNAGATEAREA added to $count input pins"
+  set out [open $lef.tmp w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $lef.tmp $lef
+  exit
+}
+
+# Timing view
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+source $rc_tcl
+estimate_parasitics -placement
+
+# Before the clock tree the clock is ideal, so the arcs leave out the
+# insertion delay, and figures at the top that rest on them are estimates.
+if {![string match {[1-4]_*} $source_stage]} {
+  set_propagated_clock [all_clocks]
+}
+
+set lib $view_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $lib.tmp
+file rename -force $lib.tmp $lib
+puts "Timing view: $lib"

@@ -1,0 +1,79 @@
+# Placement: global, electrical repair, legalisation, setup repair, reports
+
+source flow/scripts/open.tcl
+read_db $out_dir/3_pdn.odb
+
+# Constraints
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+source $rc_tcl
+set_dont_use $dont_use
+
+# Global placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+global_placement -timing_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+estimate_parasitics -placement
+
+# Cells placed by the floorplan stay where they are through global placement.
+# All but the delay stages are then released, so that a resized one can be
+# legalised.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getName] ne $delay_cell} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Electrical repair and legalisation
+repair_design -max_utilization $max_utilization
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair
+repair_timing -setup -setup_margin $setup_margin_ns \
+  -max_utilization $max_utilization -repair_tns 100
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $out_dir/4_place.odb
+
+# Reports
+set reports $report_dir/4_place
+tee -file $reports.area.txt report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 50 \
+  -format full_clock_expanded -fields {slew capacitance fanout input_pin} \
+  -digits 3 > $reports.setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 50 \
+  -format full_clock_expanded -fields {slew capacitance fanout input_pin} \
+  -digits 3 > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports.electrical.txt
+
+set summary [open $reports.summary.txt w]
+foreach {check scene min_max} {setup slow max hold fast min hold slow min} {
+  puts $summary [format "%-6s %-5s WNS %8.3f ns  TNS %9.3f ns" $check $scene \
+    [sta::worst_slack -scene $scene -$min_max] \
+    [sta::total_negative_slack -scene $scene -$min_max]]
+}
+puts $summary "cells [llength [get_cells *]]"
+close $summary
+tee -file $reports.summary.txt -append report_design_area
+
+# Congestion estimate from a global route that is not kept
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+tee -file $reports.congestion.txt -quiet [list global_route -allow_congestion \
+  -verbose -congestion_report_file $reports.congestion.rpt]
+
+# Picture of the placed cells, delay lines highlighted. The GUI takes the
+# log from here on, so this comes last.
+set picture $reports.png
+gui::show "source flow/scripts/picture.tcl" false
