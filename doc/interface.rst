@@ -417,15 +417,26 @@ A MODE write with a ratio outside 4 to 10, or an odd ratio in DDR, ends with
 PSLVERR and changes nothing. So does a tap write of ``TAPS`` or more, a write
 with ``apb_pstrb`` other than ``4'b1111``, any access to an unlisted address,
 and a write to a read-only register. A dwell of 0 is taken as 1 and a settle
-time of 0 as 1. A MODE write restarts the word divider, so the words in flight
-during it are lost; latency holds again from the third word edge after it.
+time of 0 as 1; the registers read back what was written. A sequencer takes
+the threshold, dwell and settle time when it starts. A MODE write that changes
+the rate or the ratio restarts the word divider, so the words in flight during
+it are lost; latency holds again from the third word edge after it. A MODE
+write of the same values loses nothing.
+
+EYE_ADDR's word address is cut to the macro's address width. Words above
+``4 x TAPS - 1`` read whatever the SRAM holds. ``apb_pstrb`` is not checked on
+reads.
 
 Access timing
 ~~~~~~~~~~~~~
 
-APB-side registers answer with no wait state. A core-side access is passed to
-the core over a four-phase request and acknowledge and answers with wait
-states, usually two to four word cycles plus four ``pclk`` cycles.
+APB-side registers, and every access refused on the APB side (an unlisted
+address, a write to a read-only register, a bad ``apb_pstrb``), answer with no
+wait state. A core-side access is passed to the core over a four-phase request
+and acknowledge and answers with wait states, usually two to four word cycles
+plus four ``pclk`` cycles. The APB side leaves reset two ``pclk`` edges after
+``presetn`` is released; a transfer whose setup phase falls in that window is
+answered with wait states instead.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~

@@ -337,7 +337,7 @@ driver would release the pin before the word's last bits reached it, and turn
 on with 20 ns of old data. The two transmit lines are placed side by side in
 the slice so that their delays track. Even the full 5% OCV derate between
 them at tap 63 at ss (1.6 ns) is under a third of a DDR bit. The third line
-costs 2 x TAPS cells a pin, 2,048 a group at 64 taps.
+costs 2 x TAPS cells a pin, 1,024 a group at 32 taps.
 
 PRBS-7 checker
 --------------
@@ -378,12 +378,12 @@ bits, as four words in port 0 of its SRAM.
      - pin ``4q+2``
      - pin ``4q+3``
 
-At 64 taps the map fills the 256-word macro. After the sweep the
+At 32 taps the map fills half of the 256-word macro. After the sweep the
 sequencer reads the map back one quarter at a time, and four run trackers keep
 for each pin the longest run of consecutive taps whose count is at or below
 ``CAL_CTRL.threshold``. Of runs of equal length the lowest wins. The pin is
 loaded with the run's centre, ``start + (length - 1) / 2`` rounded down. For
-example, a run from tap 12 to tap 37 has length 26 and centre 24. A pin with no
+example, a run from tap 12 to tap 27 has length 16 and centre 19. A pin with no
 passing tap gets tap 0 and sets the group's failed bit.
 
 The settle time must let everything that a tap change disturbed leave the
@@ -493,7 +493,7 @@ reset by then.
 Floorplan
 ---------
 
-The bank is a strip of about 2,935 x 990 um, close to 3:1, in three tiers
+The bank is a strip of about 3,460 x 1,070 um, close to 3:1, in three tiers
 from south to north.
 
 .. list-table::
@@ -508,8 +508,8 @@ from south to north.
        beside it, and at the centre the clock root, the divider and the
        ``edge_rst_n`` synchronizer
    * - groups
-     - 440 um
-     - ``u_group0`` to ``u_group3``, 700 x 440 um each, with 25 um channels
+     - 520 um
+     - ``u_group0`` to ``u_group3``, 832 x 520 um each, with 25 um channels
    * - north
      - 80 um
      - fabric port registers above their pins, and at the centre
@@ -517,19 +517,21 @@ from south to north.
 
 The sizes follow from the cell estimate and the data flow:
 
-- At 50% utilization a 700 x 440 um group holds about 154,000 um² of cells,
-  10.6 um² a cell for 14,500 cells. That matches the expected mix: about
-  6,100 delay cells of 10 um² (three lines of 64 taps), about 2,200 scan flops
-  of 26 to 31 um², and some 6,200 small gates.
-- The width is 16 slice columns of 43.75 um. Each column holds one pin, with
+- The plan started from 700 x 440 um, which at 50% holds about 154,000 um²
+  of cells, 10.6 um² a cell for the estimated 14,500 cells. The first
+  synthesis gave more (see `Sizing`_). At 32 taps a placed group holds about
+  202,000 um² of cells, scan flops and repair buffers included, so at 50% the
+  core needs about 404,000 um². The group is 832 x 520 um, whose core of
+  about 820 x 508 um puts it at 49% after placement.
+- The width is 16 slice columns of 52 um. Each column holds one pin, with
   its delay lines and I/O registers at the south and its word registers at the
   north.
-- The strip is 4 x 700 + 3 x 25 = 2,875 um of groups and channels plus a
-  30 um margin at each end, and 470 + 440 + 80 = 990 um tall.
+- The strip is 4 x 832 + 3 x 25 = 3,403 um of groups and channels plus a
+  30 um margin at each end, and about 470 + 520 + 80 = 1,070 um tall.
 - The south tier is the macro's 397.5 um plus about 36 um above and below it
   for the halo and the east-west pad, calibration and clock wires.
-- A 479.78 um macro centred in a 700 um column leaves corridors of 110 um on
-  each side, about 100 um after the halo, and 245 um between two SRAMs.
+- A 479.78 um macro centred in an 832 um column leaves corridors of 176 um on
+  each side, about 170 um after the halo, and 377 um between two SRAMs.
 
 The SRAMs go south because of wire counts. About 460 signals run between a
 group and the fabric edge (16 pins x 29: 10 receive, 10 transmit, 4 tristate
@@ -756,10 +758,25 @@ Sizing
 ``TAPS`` in ``rtl/iob_pkg.sv`` is the sizing parameter. 64 are planned and 32
 to 128 are accepted. After the first synthesis it is set to come nearest
 14,500 cells a group. One tap costs 96 delay cells a group (three lines, two
-cells, 16 pins) plus a little decode. Below 40 taps the line spans less than
-one DDR bit at ff (5.556 / 0.14), and calibration could miss the far edge of
-an eye, so we keep ``TAPS`` at 40 or more. Above 64 the floorplan changes as
-described under `Floorplan`_.
+cells, 16 pins) plus about 80 cells of decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Group cells after synthesis
+   * - 64
+     - 23,164
+   * - 32
+     - 17,555
+
+Even with no taps the group is about 11,900 cells, so the estimate of 14,500
+cannot be reached inside the accepted range, and 32 is the nearest. The cost
+is reach at the fast corner. 32 taps span about 4.5 ns at ff, 0.81 of a DDR
+bit, so an eye whose centre lies beyond the line's span at ff is centred at
+the nearest end of the passing run rather than at its true centre. At ss the
+line spans about 16 ns, almost three DDR bits. Above 64 taps the floorplan
+changes as described under `Floorplan`_.
 
 Verification
 ------------
