@@ -17,9 +17,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "edge_clk", "period_ns": 11.111, "target_ns": 11.111}
+    {
+      "port": "edge_clk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "iob_bank_tb",
     "files": [
@@ -32,20 +40,43 @@
       "rtl/iob_eye_ram.sv",
       "rtl/iob_fabric_port.sv",
       "rtl/iob_bank.sv",
+      "tb/iob_tb_pkg.sv",
       "tb/iob_bank_tb.sv"
     ],
     "instance": "dut.u_group0",
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench_eyes.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=turnaround",
+      "+test=slip",
+      "+test=calibration",
+      "+test=resets",
+      "+test=prbs",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/iob_model.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/iob_group.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/iob_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

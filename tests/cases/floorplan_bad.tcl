@@ -1,0 +1,16 @@
+# Writes a damaged copy of a placed level for the floorplan check's own test:
+# pad_o[3] moves to the north edge, so the pin-side and pad-order rules must fail.
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+set bpin [lindex [[$block findBTerm {pad_o[3]}] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [$box getDX]
+set height [$box getDY]
+set x [$box xMin]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+
+write_db $::env(BAD_ODB)
