@@ -110,9 +110,78 @@ endef
 group_sdc = $(GROUP_SDC)
 $(eval $(call level_rules,group,iob_group))
 
-# Views of the placed group for the bank. Figures that rest on them are
-# estimates until they are written from the routed group.
-GROUP_ABSTRACT_STAGE ?= 4_place
+# Group from placement to GDS
+# From the clock tree on, each timing session loads one corner.
+KLAYOUT ?= klayout
+.PHONY: group-scan group-cts group-route group-final
+group-scan: $(group_dir)/4_scan.odb
+group-cts: $(group_dir)/4_cts.odb
+group-route: $(group_dir)/5_route.odb
+group-final: $(group_dir)/6_final.gds
+group: group-final
+
+group_session = LEVEL=iob_group SDC_FILES="$(group_sdc)"
+
+# Timing and clock reports of a stage at both corners
+# $(1) stage
+define group_reports
+	$(call run_stage,$(1)_report_slow,$(group_session) CORNER=slow STAGE=$(1) \
+	  $(OPENROAD) -no_init -exit flow/scripts/report.tcl)
+	$(call run_stage,$(1)_report_fast,$(group_session) CORNER=fast STAGE=$(1) \
+	  $(OPENROAD) -no_init -exit flow/scripts/report.tcl)
+endef
+
+$(group_dir)/.stamps/scan: FORCE
+	$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/scan.tcl $(group_sdc) constraints/common.tcl, \
+	  $(openroad_version);)
+
+$(group_dir)/4_scan.odb: $(group_dir)/4_place.odb $(group_dir)/.stamps/scan
+	$(call run_stage,4_scan,$(group_session) $(OPENROAD) -no_init -exit flow/scripts/scan.tcl)
+
+$(group_dir)/.stamps/cts: FORCE
+	$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl \
+	  flow/scripts/report.tcl $(group_sdc) constraints/common.tcl, \
+	  $(call settings_section,flow/iob_group/settings.tcl,Clock tree); $(openroad_version);)
+
+# Hold is repaired at fast first, so that the slow session can mend a setup
+# path that a hold buffer slowed.
+$(group_dir)/4_cts.odb: $(group_dir)/4_scan.odb $(group_dir)/.stamps/cts
+	$(call run_stage,4_tree,$(group_session) CORNER=slow $(OPENROAD) -no_init -exit flow/scripts/cts.tcl)
+	$(call run_stage,4_cts_fast,$(group_session) CORNER=fast SOURCE_STAGE=4_tree STAGE=4_tree_fast \
+	  $(OPENROAD) -no_init -exit flow/scripts/repair.tcl)
+	$(call run_stage,4_cts_slow,$(group_session) CORNER=slow SOURCE_STAGE=4_tree_fast STAGE=4_cts \
+	  $(OPENROAD) -no_init -exit flow/scripts/repair.tcl)
+	$(call group_reports,4_cts)
+
+$(group_dir)/.stamps/route: FORCE
+	$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/route.tcl flow/scripts/report.tcl \
+	  $(group_sdc) constraints/common.tcl, \
+	  $(call settings_section,flow/iob_group/settings.tcl,Routing); $(openroad_version);)
+
+$(group_dir)/5_route.odb: $(group_dir)/4_cts.odb $(group_dir)/.stamps/route
+	$(call run_stage,5_route,$(group_session) CORNER=slow $(OPENROAD) -no_init -exit flow/scripts/route.tcl)
+	$(call group_reports,5_route)
+
+$(group_dir)/.stamps/final: FORCE
+	$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/finish.tcl flow/scripts/report.tcl \
+	  $(group_sdc) constraints/common.tcl, \
+	  $(call settings_section,flow/iob_group/settings.tcl,Routing); $(openroad_version);)
+
+$(group_dir)/6_final.odb: $(group_dir)/5_route.odb $(group_dir)/.stamps/final
+	$(call run_stage,6_final,$(group_session) $(OPENROAD) -no_init -exit flow/scripts/finish.tcl)
+	$(call group_reports,6_final)
+
+$(group_dir)/.stamps/gds: FORCE
+	$(call stamp,flow/scripts/gds.py,$(KLAYOUT) -v;)
+
+$(group_dir)/6_final.gds: $(group_dir)/6_final.odb $(group_dir)/.stamps/gds
+	$(call run_stage,6_gds,$(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=iob_group \
+	  -rd def_file=$(group_dir)/6_final.def -rd gds_file=$@)
+
+# Views of the placed group for the bank, from its database with the chains
+# stitched, where the scan enable has its buffer tree. Figures that rest on
+# them are estimates until the views are written from the routed group.
+GROUP_ABSTRACT_STAGE ?= 4_scan
 group_views_dir := $(group_dir)/views
 group_views := $(group_views_dir)/iob_group.lef \
   $(foreach corner,ss tt ff,$(group_views_dir)/iob_group_$(corner).lib)
@@ -137,9 +206,12 @@ $(group_views_dir)/iob_group_%.lib: $(group_dir)/$(GROUP_ABSTRACT_STAGE).odb $(g
 
 # Bank, with the groups and SRAMs as black boxes
 bank_json := design.json
-bank_sdc = constraints/iob_bank.func.sdc
+bank_sdc = constraints/iob_bank.func.sdc flow/iob_bank/flow.sdc
 $(eval $(call level_rules,bank,iob_bank))
 
 $(bank_dir)/1_synth.v: $(BUILD_DIR)/platform/.done
 $(bank_dir)/2_floorplan.odb: $(BUILD_DIR)/platform/.done $(group_views)
 
+
+# Continuous integration
+include flow/ci.mk

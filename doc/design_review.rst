@@ -6,7 +6,8 @@ through it by hand, and nothing was run. Rows R1 to R11 are the faults found
 in the first plan, and rows S1 to S6 those found when the fixed plan was
 worked through again. Every fix is in ``doc/spec.rst`` and
 ``doc/interface.rst``. The last column names the test or run that must show
-the fault gone. None of them has run yet.
+the fault gone, with the run that showed it or, where nothing has run yet,
+the word open.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,9 @@ the fault gone. None of them has run yet.
        and the shift register loads on the edge-clock edge before a word
        edge, so bit 0 leaves on a word edge at every ratio. Latencies are
        counted in word edges.
-     - Latency runs at DDR ratio 4 and SDR ratio 10, and the limits' rule of
-       one figure over every run (open: test planned)
+     - Bench run ``latency`` (DDR 4, SDR 10, SDR 4, DDR 10) and every other
+       run print 3 cycles each way; ``signoff --only bench`` passes with the
+       same figure in every run (run ``bench1``)
    * - R4
      - The last stage of the ``edge_rst_n`` synchronizer becomes a scan
        flop. A 0 shifted into it clears every resettable flop, and the flush
@@ -76,9 +78,10 @@ the fault gone. None of them has run yet.
        load enable and no reset. The APB side gives up its request while the
        core is in reset and raises a new one only after the synchronized
        acknowledge is low.
-     - Core reset and APB reset runs against a pending configuration write
-       and eye-map read at several offsets, then an access in the first cycle
-       after the release (open: test planned)
+     - Bench run ``resets``: core reset alone against a pending TX_TAP write
+       at six offsets and a pending EYE_DATA read at four, APB reset alone
+       against pending reads and writes, then an access in the first cycle
+       after each release (run ``bench1``)
    * - R6
      - A 4-bit tristate word shifted over 10 data bits runs out after 4, and
        ``pad_t`` takes the fill value, so a pin set to release a shared bus
@@ -88,7 +91,8 @@ the fault gone. None of them has run yet.
        ``floor((i+1) R / 4) - 1`` at every ratio, expanded by the serializer,
        so ``pad_t`` changes only on bit boundaries. The delay of ``pad_t`` is
        settled by S1.
-     - Turnaround runs at SDR ratio 6 and DDR ratio 10 (open: test planned)
+     - Bench run ``turnaround`` at SDR ratio 6 and DDR ratio 10, checking
+       ``pad_t`` against the mapping at the pin (run ``bench1``)
    * - R7
      - Counted from the last bit captured, a slip of R-1 at DDR ratio 10
        leaves the word's last bit 66.7 ns old at the word edge, more than a
@@ -98,8 +102,8 @@ the fault gone. None of them has run yet.
      - Receive latency counts from the word edge at which the aligned word is
        complete, and the window is taken from the freshest bits, so slips 0
        to R-1 complete at the same word edge.
-     - Slip runs with slips 0 and R-1 at ratios 4 and 10
-       (open: test planned)
+     - Bench run ``slip``: slips 0, 1, R/2 and R-1 at DDR 4, DDR 10 and
+       SDR 10, latency unchanged (run ``bench1``)
    * - R8
      - The APB bus, about 88 wires, was to run from the north-edge pins to
        registers in the south tier through one 20 um channel of 64 vertical
@@ -108,8 +112,8 @@ the fault gone. None of them has run yet.
      - ``iob_apb_regs`` and the APB side of the bridge sit in the north tier
        under the APB pins, and channels are 25 um. Only the core-side bus
        crosses to the south tier.
-     - Global route of the bank with no channel overflow, and the floorplan
-       check in CI (open: test planned)
+     - Bank placement with the APB block in the north tier (run ``b2``); the
+       bank's global route is still open
    * - R9
      - Any ``TAPS`` above 64 needs the 512x32 macro, 683.1 um wide, which
        leaves 17 um beside it in a 700 um column, and ``TAPS`` is set only
@@ -118,7 +122,9 @@ the fault gone. None of them has run yet.
      - The floorplan follows ``TAPS``. Up to 64 taps the 256x32 macro in R0,
        above that the 512x32 macro in R90, a south tier of about 720 um and
        groups of about 800 x 385 um.
-     - First placement after ``TAPS`` is set (open: test planned)
+     - ``TAPS`` is 32, so the 256x32 macro in R0 serves and the variant is
+       not needed; the floorplan script derives the tiers from the macros'
+       sizes (run ``b2``)
    * - R10
      - APB receive-tap writes were not blocked during calibration. A write
        during one tap's dwell puts errors in the map, splits the true run and
@@ -127,7 +133,9 @@ the fault gone. None of them has run yet.
      - Such writes end with PSLVERR, and ``doc/interface.rst`` states the
        priority of a sequencer load, an APB write and a fabric step on one
        tap register.
-     - Tap write during calibration (open: test planned)
+     - Bench run ``calibration``: an RX_TAP write and an EYE_DATA read to a
+       calibrating group end with PSLVERR and fabric steps are ignored (run
+       ``bench1``)
    * - R11
      - The SRAM read window was given as about 13 ns. With ``-edges {1 2 5}``
        the word clock falls at 5.556 ns and rises at 22.222 ns, which gives
@@ -142,15 +150,17 @@ the fault gone. None of them has run yet.
        reach the pin, and turns on with 20 ns of old data.
      - high
      - A third delay line, set by the transmit tap, carries ``pad_t``.
-     - Turnaround runs at a high transmit tap with the delay-cell model
-       (open: test planned)
+     - Bench run ``turnaround``: at transmit taps up to the last, with the
+       delay-cell model on, every ``pad_o`` and ``pad_t`` change lands at the
+       edge plus the same tap delay (run ``bench1``)
    * - S2
      - An all-zero stream satisfies ``x^7 + x^6 + 1``, so a line held low
        checks error-free and calibration can centre on a false run.
      - medium
      - The checker also counts a bit that ends a run of seven zeros, which
        PRBS-7 never holds.
-     - PRBS low-line run (open: test planned)
+     - Bench runs ``prbs`` and ``calibration``: a pin held low counts errors
+       and fails its calibration (run ``bench1``)
    * - S3
      - After ``presetn`` alone, at divide by 10, an old acknowledge still in
        the APB side's synchronizer can complete a new access that the core
@@ -159,8 +169,9 @@ the fault gone. None of them has run yet.
      - After ``presetn`` a drain request crosses to the core, which echoes it
        only when its request and acknowledge are low and nothing is pending.
        New accesses wait for the echo.
-     - APB reset run at SDR ratio 10 with an access pending, then an access in
-       the first cycle after the release (open: test planned)
+     - Bench run ``resets``: APB reset alone at divide by 5 and by 10 against
+       pending core reads and writes; the first access after the release
+       returns its own value (run ``bench1``)
    * - S4
      - An asynchronous reset of a clock-gate enable inside the latch's setup
        window can give a runt word-clock pulse to the running fabric and the
@@ -169,8 +180,9 @@ the fault gone. None of them has run yet.
      - The divider and the gate-enable registers have no asynchronous reset
        and are cleared synchronously by a copy of the core reset on
        ``edge_clk``.
-     - Gating checks on the five gates at ss and ff, and core reset runs at
-       several edge-clock offsets (open: test planned)
+     - Bench run ``resets`` asserts core reset at several edge-clock offsets
+       and checks the word clock (run ``bench1``); the gating checks at ss and
+       ff are open
    * - S5
      - ``word_clk_out`` has no defined phase against the registers that the
        fabric budgets count from, so ``fab_tx_data`` could be taken a cycle

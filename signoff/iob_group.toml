@@ -53,3 +53,7 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# The eye-map SRAM is in the top's RTL that the bench runs around the group
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -17,7 +17,7 @@ if {$view ne "lef"} {
 }
 read_db $out_dir/$source_stage.odb
 
-# Abstract
+# Abstract LEF or timing view
 if {$view eq "lef"} {
   set lef $view_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef.tmp
@@ -34,23 +34,23 @@ if {$view eq "lef"} {
   puts -nonewline $out $text
   close $out
   file rename -force $lef.tmp $lef
-  exit
-}
+} else {
+  # Timing view
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  source $rc_tcl
+  estimate_parasitics -placement
 
-# Timing view
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
-source $rc_tcl
-estimate_parasitics -placement
+  # Before the clock tree the clock is ideal, so the arcs leave out the
+  # group's insertion delay, and figures at the top that rest on them are
+  # estimates. From the tree on, the clock is propagated.
+  if {[regexp {^(4_cts|5_|6_)} $source_stage]} {
+    set_propagated_clock [all_clocks]
+  }
 
-# Before the clock tree the clock is ideal, so the arcs leave out the
-# insertion delay, and figures at the top that rest on them are estimates.
-if {![string match {[1-4]_*} $source_stage]} {
-  set_propagated_clock [all_clocks]
+  set lib $view_dir/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $lib.tmp
+  file rename -force $lib.tmp $lib
+  puts "Timing view: $lib"
 }
-
-set lib $view_dir/${design}_$view.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $lib.tmp
-file rename -force $lib.tmp $lib
-puts "Timing view: $lib"

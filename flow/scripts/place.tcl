@@ -28,6 +28,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Electrical repair and legalisation
+# Ports that the settings name are held by case analysis through global
+# placement and freed here, because the resizer leaves a held net unbuffered.
+if {[info exists repair_held_ports]} {
+  unset_case_analysis [get_ports $repair_held_ports]
+}
 repair_design -max_utilization $max_utilization
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement

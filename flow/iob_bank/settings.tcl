@@ -1,0 +1,92 @@
+# iob_bank settings by stage
+
+set design iob_bank
+
+# Synthesis
+set rtl_list flow/iob_bank/rtl.f
+set design_json design.json
+set black_boxes {iob_group}
+
+# Floorplan
+set floorplan_tcl flow/iob_bank/floorplan.tcl
+set group_lef $::env(BUILD_DIR)/iob_group/views/iob_group.lef
+set eye_ram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lefs [list $sram_lef($eye_ram_master) $group_lef]
+set signal_pin_layer met2
+set route_layers {met1 met5}
+set scan_enable scan_en
+
+# Four rows, so that the rows lie on a 2.72 um grid from the die's origin
+set core_margin 10.88
+set end_margin 30.0
+set channel_width 25.0
+set sram_margin 36.0
+# The north tier holds the fabric port registers and the register block,
+# and carries some 200 wires east to west at its middle. At 80 um global
+# routing overflowed there and detoured through the groups.
+set north_tier 110.0
+set macro_halo 4.0
+set pad_lane 12.0
+set mouth_depth 20.0
+
+proc lef_size {file} {
+  set lef [open $file r]
+  set text [read $lef]
+  close $lef
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    error "no SIZE in $file"
+  }
+  return [list $width $height]
+}
+
+# The tiers and the die follow the macros' outlines. The group's abstract
+# is written from the group's layout, so it exists from that step on.
+if {[file exists $group_lef]} {
+  lassign [lef_size $group_lef] group_width group_height
+  lassign [lef_size $sram_lef($eye_ram_master)] sram_width sram_height
+
+  # Macro edges with many pins stand just above a line of the global
+  # router's 6.9 um grid. A gcell that a macro's edge cuts further in keeps
+  # no room for the wires to the pins in it. The SRAMs' top edges are 0.8 um
+  # above a line. The groups start on the 2.72 um row grid and are raised
+  # until their north edges, with some 2,100 pins, are 0.5 to 1.5 um above one.
+  set sram_top [expr {6.9 * ceil(($sram_margin + $sram_height - 0.8) / 6.9) + 0.8}]
+  set group_bottom [expr {2.72 * ceil(($sram_top + $sram_margin) / 2.72)}]
+  while {fmod($group_bottom + $group_height, 6.9) < 0.5 || fmod($group_bottom + $group_height, 6.9) > 1.5} {
+    set group_bottom [expr {$group_bottom + 2.72}]
+  }
+
+  # Groups start and step on the met4 pitch, which keeps their pins on the
+  # top's tracks, so the channels come out a little under 25 um.
+  set group_west [expr {0.92 * ceil($end_margin / 0.92)}]
+  set group_pitch [expr {0.92 * floor(($group_width + $channel_width) / 0.92)}]
+  set die_area [list 0 0 \
+    [expr {2 * $group_west + 3 * $group_pitch + $group_width}] \
+    [expr {$group_bottom + $group_height + $north_tier}]]
+}
+
+# Power grid
+set pdn_tcl flow/iob_bank/pdn.tcl
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 54.4
+set met5_width 3.2
+set met5_pitch 54.4
+
+# Placement
+set group_views $::env(BUILD_DIR)/iob_group/views
+set macro_libs(slow) [list $sram_lib($eye_ram_master) $group_views/iob_group_ss.lib]
+set macro_libs(fast) [list $sram_lib($eye_ram_master) $group_views/iob_group_ff.lib]
+set port_buffer sky130_fd_sc_hd__buf_4
+set place_padding 0
+set ocv_derate 0.05
+set place_density 0.55
+# The scan enable stays held through global placement, whose rebuffering
+# stopped on its net across the bank (RSZ-2008), and gets its buffer tree in
+# electrical repair.
+set repair_held_ports {scan_en}
+set setup_margin_ns 0.0
+set max_utilization 85
+set route_adjustment 0.3

@@ -1,0 +1,32 @@
+# Clock tree: one tree from edge_clk through the word-clock gate
+
+source flow/scripts/open_corner.tcl
+read_db $out_dir/4_scan.odb
+
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+source $rc_tcl
+set_dont_use $dont_use
+
+# The word clock is taken away while the tree is built, so that edge_clk
+# reaches the word sinks through the gate. As a generated clock it hides
+# them from the tree builder's latency balancing (CTS-0179), and the edge
+# sinks then arrive about 1 ns before the word sinks at ss. The repair and
+# report stages read the constraints again with the word clock.
+delete_generated_clock [get_clocks word_clk]
+
+# Tree
+# The tree builder's own buffer spacing is kept. At 60 um the estimated
+# wires showed rising and falling edges in line, but once routed and
+# extracted the falling edge reached the pad registers 0.25 ns late at ss.
+set_placement_padding -masters $tie_master -left 1 -right 1
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $out_dir/4_tree.odb

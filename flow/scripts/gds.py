@@ -1,0 +1,53 @@
+# Streams a routed DEF to GDS with the kit's cell layouts. Run as
+#   klayout -zz -r flow/scripts/gds.py -rd design=NAME -rd def_file=DEF -rd gds_file=GDS
+# with FLOW_HOME and PDK_ROOT set.
+
+import os
+import sys
+
+import pya
+
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
+cell_gds = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "gds",
+                        "sky130_fd_sc_hd.gds")
+
+# The platform's layer map, with the LEF files named in full. The .lyt names
+# them relative to the DEF's folder, and a DEF streamed from anywhere else
+# loses its vias with only a warning.
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "sky130hd.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [
+    os.path.join(platform_dir, "lef", "sky130_fd_sc_hd.tlef"),
+    os.path.join(platform_dir, "lef", "sky130_fd_sc_hd_merged.lef"),
+]
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# Cell abstracts give way to the kit's layouts. Vias stay as the DEF drew them.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+layout.read(cell_gds)
+
+# Pin shapes come on the pin datatype only. They are copied to the drawing
+# datatype, so that the metal under each pin is there for DRC and LVS.
+for number in range(68, 73):
+    pins = layout.find_layer(number, 16)
+    if pins is not None:
+        top.shapes(layout.layer(number, 20)).insert(top.shapes(pins))
+
+# Only the design's own tree is written, without the unused kit cells.
+final = pya.Layout()
+final.dbu = layout.dbu
+final.create_cell(design).copy_tree(top)
+
+empty = [cell.name for cell in final.each_cell() if cell.is_empty() and cell.name != design]
+if empty:
+    print("Cells without layout: " + " ".join(sorted(empty)))
+    sys.exit(1)
+
+final.write(gds_file)
+print("GDS: %s, %d cells" % (gds_file, final.cells()))

@@ -1,0 +1,66 @@
+# Routing: global route, electrical repair, antennas, detailed route
+
+source flow/scripts/open_corner.tcl
+read_db $out_dir/4_cts.odb
+source $rc_tcl
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+set reports $report_dir/5_route
+
+# Global route
+# Pin access takes much of met1 and met2, so their capacity is cut harder
+# than that of met3 and met4.
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $reports.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+proc timing_summary {label} {
+  global corner
+  puts [format "%s at %s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label $corner \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+timing_summary "Global route"
+
+# Electrical repair on the global route's parasitics
+repair_design -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports.congestion_repair.rpt
+estimate_parasitics -global_routing
+timing_summary "After repair"
+
+# Antennas
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $reports.drc.rpt -verbose 1
+
+# The detailed router's wires differ from the guides, and leave some nets
+# over the antenna ratio again. Two rounds cleared them.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas $diode_cell -ratio_margin 30
+  detailed_route -output_drc $reports.drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports.antennas.txt
+global_connect
+
+write_db $out_dir/5_route.odb
+tee -file $reports.area.txt report_design_area

@@ -1,0 +1,9 @@
+run,commit,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
+g1,c74e418,iob_group,synthesis,,,,,,216413,"first synthesis at TAPS 64 of the first group RTL: 29,515 cells"
+g2,c74e418,iob_group,placement,-0.884,,,,,254030,"TAPS 64, 700 x 440 um, 87% utilization, delay stages scattered by the placer"
+g3,10fb624,iob_group,placement,-1.379,-65.080,-0.063,0,,201713,"TAPS 32 (17,555 cells), 700 x 440 um, 69%; scan_en free in func: half-cycle scan-enable paths into falling-edge pad flops"
+g4,10fb624,iob_group,placement,0.118,0.000,-0.079,0,,202258,"832 x 520 um, 49%; delay lines placed by script; scan_en 0 in func; hold before the tree"
+g5,see g5 record,iob_group,detailed route,-0.937,-7.190,0.012,0,see g5 record,219771,"scan stitched (8 chains of 261), tree, repair at ss and ff, routed; extracted at ss"
+b1,1b11ae0,iob_bank,placement,1.127,0.000,-3.121,0,,2176830,"group abstract of the 700 x 440 um placement; top 8,043 cells after synthesis"
+b2,see b2 record,iob_bank,placement,-0.010,-0.010,-3.121,0,,2179680,"group abstract of the 832 x 520 um placement"
+bench1,0e4963b,iob_bank,bench,,,,,,,"eight runs pass; 11,519 Mb/s each way, latency 3 and 3 in every run"

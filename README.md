@@ -1,0 +1,81 @@
+# 64-pin FPGA I/O bank in sky130
+
+`iob_bank` is one of the eight 64-pin I/O banks of a mid-size FPGA. It sits
+between the pad ring (south) and the fabric (north). Every pin receives and
+transmits at up to 180 Mb/s in DDR through a tap-delay line in each direction
+and a 4:1 to 10:1 serializer and deserializer with bit slip. A PRBS-7 checker
+with an error counter lets one calibration sequencer per 16-pin group sweep the
+receive taps, keep the eye map in an SRAM and centre each pin. The bank is four
+identical `iob_group` partitions, hardened once and placed four times, under a
+top with four SRAMs, a 90 MHz edge clock, a gated word clock and APB. The kit
+is sky130 (sky130hd cells, sky130 SRAM macros); the flow is our own Yosys and
+OpenROAD Tcl driven by make.
+
+![bank after placement](runs/bank_place.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, the review table is `doc/design_review.rst` and the
+integration notes are `doc/integration.rst`.
+
+## Status
+
+The design is **not signed off**. The RTL, bench, constraints and both levels
+exist at full size. The group is routed; the bank is placed on its floorplan
+from an abstract of the placed group. No whole `signoff run` has been made
+yet, so no level has a SIGNOFF verdict beyond the checks listed below.
+
+| Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
+|---|---|---|---|
+| Edge clock | 90 MHz (11.111 ns) | group placed WNS +0.118 ns; group routed WNS see runs/ | `g4`, `g5` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1` |
+| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 | `bench1` |
+| Group utilization | 50% | 49.1% after placement | `g4` |
+| Channels between groups | at most 25 um | 25 um | `b2` |
+| Clock insertion, skew | at most 6.0 ns, 0.7 ns | group only: 2.25 to 2.51 ns at ss, 0.26 ns skew | `g5` |
+| Hold buffers | under 8% of cell area | group 1.2% | `g5` |
+| Static IR drop | 1% group + 2% top | not measured yet | |
+| Scan shift at 20 MHz | chains of about 300 flops | group stitched, 8 chains of 261 | `g5` |
+
+Each run is listed in `runs/runs.csv` with its commit; `runs/*.rst` record the
+runs that decided something.
+
+## Building and testing
+
+Tools this project needs, all installed on the machine and used where they
+lie: `signoff` (the sign-off command, only SIGNOFF PASS is signed off), Yosys
+with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic and
+Netgen, Python 3 with pytest, and the sky130A PDK in `$PDK_ROOT`.
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls after installing what it uses. It runs the reference
+model's tests, `signoff run --only lock,design,bench` at both levels, the group
+flow through placement with its gate (every endpoint constrained, every
+constraint matching, legal macros, connected supplies), `signoff run --early`
+on the placed group and the synthesized bank, and the floorplan and scan check.
+Both own checks are also run on a damaged input, where they must fail.
+
+Flow targets, each stage saved as a database under `build/LEVEL/`:
+
+    make group          # iob_group: synthesis to routed GDS
+    make group-views    # its LEF and timing views at ss, tt and ff
+    make bank           # iob_bank through placement
+
+`THREADS` (default 8) is passed to every tool; runs repeat exactly at a fixed
+count.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file |
+| `tb/` | the self-checking top-level bench and the delay-cell model |
+| `model/` | Python reference model and its tests |
+| `constraints/` | SDC by level and mode (`func`, `shift`) and the group's view SDC |
+| `flow/` | stage scripts, per-level settings and floorplans, own checks |
+| `signoff/` | sign-off configurations and the specification's locked limits |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | table of runs, run records, layout pictures |
+| `tests/cases/` | test inputs the project writes itself |
