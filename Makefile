@@ -206,7 +206,7 @@ $(group_views_dir)/iob_group_%.lib: $(group_dir)/$(GROUP_ABSTRACT_STAGE).odb $(g
 
 # Bank, with the groups and SRAMs as black boxes
 bank_json := design.json
-bank_sdc = constraints/iob_bank.func.sdc flow/iob_bank/flow.sdc
+bank_sdc = constraints/iob_bank.func.sdc
 $(eval $(call level_rules,bank,iob_bank))
 
 $(bank_dir)/1_synth.v: $(BUILD_DIR)/platform/.done

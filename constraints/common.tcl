@@ -21,7 +21,7 @@ proc taps_at_zero {} {
   set turn_pins {}
   set pass_pins {}
   set stop_pins {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__mux2i_*" *] {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__mux2i_*" *] {
     set name [get_full_name $cell]
     if {![regexp {g_tap\\?\[(\d+)\\?\]\.u_(forward|return)\.} $name -> tap stage]} {
       error "taps_at_zero: $name is no delay-line stage"

@@ -83,10 +83,11 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set place_padding 0
 set ocv_derate 0.05
 set place_density 0.55
-# The scan enable stays held through global placement, whose rebuffering
-# stopped on its net across the bank (RSZ-2008), and gets its buffer tree in
-# electrical repair.
-set repair_held_ports {scan_en}
+# Functional mode holds the test enables, whose nets reach every group and
+# some 3,200 flops. They get their buffer trees in electrical repair. Left
+# free through global placement, the scan enable's net stopped the resizer's
+# rebuffering there (RSZ-2008).
+set repair_held_ports {scan_en 0 test_mode 0}
 set setup_margin_ns 0.0
 set max_utilization 85
 set route_adjustment 0.3

@@ -19,9 +19,6 @@ set_dont_use $dont_use
 delete_generated_clock [get_clocks word_clk]
 
 # Tree
-# The tree builder's own buffer spacing is kept. At 60 um the estimated
-# wires showed rising and falling edges in line, but once routed and
-# extracted the falling edge reached the pad registers 0.25 ns late at ss.
 set_placement_padding -masters $tie_master -left 1 -right 1
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 

@@ -28,12 +28,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Electrical repair and legalisation
-# Ports that the settings name are held by case analysis through global
-# placement and freed here, because the resizer leaves a held net unbuffered.
+# The resizer leaves a net held by case analysis unbuffered. Ports that the
+# settings name, with their values, are freed for repair and held again.
 if {[info exists repair_held_ports]} {
-  unset_case_analysis [get_ports $repair_held_ports]
+  foreach {port value} $repair_held_ports {
+    unset_case_analysis [get_ports $port]
+  }
 }
 repair_design -max_utilization $max_utilization
+if {[info exists repair_held_ports]} {
+  foreach {port value} $repair_held_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -4,10 +4,14 @@ source flow/scripts/open_corner.tcl
 set stage $::env(STAGE)
 read_db $out_dir/$stage.odb
 
-# Parasitics: extracted once routed, else estimated from placement
+# Parasitics: extracted once routed, else estimated from placement. The
+# extraction goes through a SPEF file, because the timer does not see all of
+# what extract_parasitics leaves in the session (slews came out at a tenth).
 if {[string match {[56]_*} $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules([expr {$corner eq "slow" ? "max" : "min"}])
+  write_spef $out_dir/$stage.$corner.spef
+  read_spef $out_dir/$stage.$corner.spef
 } else {
   source $rc_tcl
   estimate_parasitics -placement

@@ -37,7 +37,10 @@ proc timing_summary {label} {
 timing_summary "Global route"
 
 # Electrical repair on the global route's parasitics
-repair_design -max_utilization $max_utilization
+# Slews are held 30% under the limit, because the antenna diodes and the
+# detailed router's detours still load some nets. Without the margin, 62
+# pins ended up to 0.24 ns over the limit at ss.
+repair_design -slew_margin 30 -cap_margin 20 -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_repair.rpt
