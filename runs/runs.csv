@@ -5,5 +5,6 @@ g3,10fb624,iob_group,placement,-1.379,-65.080,-0.063,0,,201713,"TAPS 32 (17,555 
 g4,10fb624,iob_group,placement,0.118,0.000,-0.079,0,,202258,"832 x 520 um, 49%; delay lines placed by script; scan_en 0 in func; hold before the tree"
 g5,see g5 record,iob_group,detailed route,-0.937,-7.190,0.012,0,see g5 record,219771,"scan stitched (8 chains of 261), tree, repair at ss and ff, routed; extracted at ss"
 b1,1b11ae0,iob_bank,placement,1.127,0.000,-3.121,0,,2176830,"group abstract of the 700 x 440 um placement; top 8,043 cells after synthesis"
-b2,see b2 record,iob_bank,placement,-0.010,-0.010,-3.121,0,,2179680,"group abstract of the 832 x 520 um placement"
+b2,3a2c420,iob_bank,placement,1.089,0.000,-3.069,0,,,"3462 x 1111 um, north tier 110 um; group views from the stitched group; ff hold miss only at word_clk_out before the tree; estimate (abstract, typical-only SRAM)"
 bench1,0e4963b,iob_bank,bench,,,,,,,"eight runs pass; 11,519 Mb/s each way, latency 3 and 3 in every run"
+mut1,0e4963b,iob_bank,mutants,,,,,,,"20 of 30 and 10 of 20 control caught; survivors in single-pin delay-line decoders, slip wrap, fabric steps, tap select"
