@@ -215,3 +215,4 @@ $(bank_dir)/2_floorplan.odb: $(BUILD_DIR)/platform/.done $(group_views)
 
 # Continuous integration
 include flow/ci.mk
+include flow/checks/scan.mk

@@ -65,8 +65,10 @@ the word open.
      - ``iob_reset_sync`` passes the reset port through when ``test_mode``
        is 1, the shift constraints fix ``test_mode`` by case analysis, and
        the reset crossings have their own entries in each mode.
-     - Scan shift simulation through every chain with a flush pattern
-       (open: test planned)
+     - ``make check-scan``: the group's eight stitched chains return a 0011
+       pattern and a walking one after exactly 261 cycles with ``core_rst_n``
+       held, and no flop is unknown (run ``scan1``). The bank's own chains
+       are not stitched yet, so the top's half of this fault is still open
    * - R5
      - ``presetn`` asserted 25 ns after a tap-write request clears the held
        value while the core's synchronizer is still taking the request, and

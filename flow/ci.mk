@@ -6,9 +6,9 @@ CI_LEVELS := iob_group iob_bank
 ci_dir := $(BUILD_DIR)/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,goals,mutants
 
-.PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan ci-floorplan-selftest ci-placed-selftest
+.PHONY: ci-scan ci ci-model ci-signoff ci-place ci-early ci-floorplan ci-floorplan-selftest ci-placed-selftest
 
-ci: ci-model ci-signoff ci-place ci-early ci-floorplan ci-floorplan-selftest ci-placed-selftest
+ci: ci-model ci-signoff ci-place ci-early ci-floorplan ci-floorplan-selftest ci-placed-selftest ci-scan
 	@echo "CI PASS"
 
 # Reference model
@@ -61,3 +61,7 @@ ci-placed-selftest: group-place
 	@grep -q "^FAIL endpoints_constrained" $(ci_dir)/placed_bad.log
 	@grep -q "^PLACED FAIL" $(ci_dir)/placed_bad.log
 	@echo "placed-design gate fails on the incomplete constraints, as it must"
+
+# Scan flush through every chain of the stitched group, and on a damaged copy
+ci-scan: group-scan
+	$(MAKE) check-scan check-scan-selftest SCAN_NETLIST=$(BUILD_DIR)/scan/4_scan.v

@@ -21,20 +21,28 @@ integration notes are `doc/integration.rst`.
 
 The design is **not signed off**. The RTL, bench, constraints and both levels
 exist at full size. The group is routed; the bank is placed on its floorplan
-from an abstract of the placed group. No whole `signoff run` has been made
-yet, so no level has a SIGNOFF verdict beyond the checks listed below.
+from an abstract of the group (its figures are estimates). No whole
+`signoff run` has been made yet. `signoff --only lock,design,bench,goals`
+passes at both levels; mutants are open.
+
+At 32 taps a group is 17,555 cells after synthesis, against an estimate of
+14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
+count, is the nearest. The group grew from the plan's 700 x 440 um to
+832 x 520 um to stay at 50% utilization, and the bank to 3462 x 1111 um.
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock | 90 MHz (11.111 ns) | group placed WNS +0.118 ns; group routed WNS see runs/ | `g4`, `g5` |
+| Edge clock, group | 90 MHz (11.111 ns) | routed, extracted: setup WNS -0.937 ns at ss, hold WNS +0.012 ns | `g5` |
+| Edge clock, bank | 90 MHz | placed, estimate: setup WNS +1.089 ns at ss; hold misses only at `word_clk_out` before its tree | `b2` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1` |
-| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 | `bench1` |
-| Group utilization | 50% | 49.1% after placement | `g4` |
-| Channels between groups | at most 25 um | 25 um | `b2` |
-| Clock insertion, skew | at most 6.0 ns, 0.7 ns | group only: 2.25 to 2.51 ns at ss, 0.26 ns skew | `g5` |
+| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1` |
+| Group utilization | 50% | 49.1% placed, 53% routed | `g4`, `g5` |
+| Channels between groups | at most 25 um | 24.5 um | `b2` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | group alone: 2.25 to 2.51 ns at ss, 0.26 ns; bank tree not built | `g5` |
 | Hold buffers | under 8% of cell area | group 1.2% | `g5` |
-| Static IR drop | 1% group + 2% top | not measured yet | |
-| Scan shift at 20 MHz | chains of about 300 flops | group stitched, 8 chains of 261 | `g5` |
+| Static IR drop | 1% group and 2% top | not measured | |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261, stitched; flush simulation open | `g5` |
+| Mutants | 85% and 70% | 67% and 50%, listed in `tb/pending` | `mut1` |
 
 Each run is listed in `runs/runs.csv` with its commit; `runs/*.rst` record the
 runs that decided something.
