@@ -69,7 +69,8 @@
       "+test=calibration",
       "+test=resets",
       "+test=prbs",
-      "+test=registers"
+      "+test=registers",
+      "+test=taps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,3 +74,9 @@ set_input_delay {*}$edge_outside -max 5.0 $edge_inputs
 set_input_delay {*}$edge_outside -min 0.0 $edge_inputs
 set_output_delay {*}$edge_outside -max 5.0 $edge_outputs
 set_output_delay {*}$edge_outside -min 0.0 $edge_outputs
+
+# Chain heads are falling-edge pad flops, so a scan_in budget on the rising
+# edge leaves them half a cycle. With scan_en held at 0 the flops never
+# select SCD in this mode, and the shift mode times these paths at 50 ns,
+# so only their setup is cut here; hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]

@@ -30,8 +30,8 @@ ci-place: group-place
 	@grep -q "^PLACED PASS" $(ci_dir)/placed.log
 
 # Constraints and taps at every level
-ci-early: group-place bank-synth
-	$(SIGNOFF) run signoff/iob_group.toml --early $(group_dir)/4_place.odb
+ci-early: group-scan bank-synth
+	$(SIGNOFF) run signoff/iob_group.toml --early $(group_dir)/4_scan.odb
 	$(SIGNOFF) run signoff/iob_bank.toml --early $(bank_dir)/1_synth.v
 
 # Floorplan and scan targets

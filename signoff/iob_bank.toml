@@ -25,3 +25,10 @@ name = "iob_group"
 lef = "build/iob_group/views/iob_group.lef"
 gds = "build/iob_group/6_final.gds"
 lib = { slow = "build/iob_group/views/iob_group_ss.lib", typical = "build/iob_group/views/iob_group_tt.lib", fast = "build/iob_group/views/iob_group_ff.lib" }
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; in functional mode scan_en is 0"

@@ -57,3 +57,10 @@ load_ff = 10
 # The eye-map SRAM is in the top's RTL that the bench runs around the group
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; in functional mode scan_en is 0"

@@ -203,7 +203,7 @@ module iob_bank_tb;
     grid_request = 1'b1;
     @(posedge edge_clk);
     #1;
-    update_tx_delays();
+    update_line_delays();
   endtask
 
   task automatic delays_off();
@@ -211,7 +211,7 @@ module iob_bank_tb;
     grid_request = 1'b0;
     @(posedge edge_clk);
     #1;
-    update_tx_delays();
+    update_line_delays();
     wait_half_periods(2);
     grid_run = 1'b0;
   endtask
@@ -229,6 +229,7 @@ module iob_bank_tb;
   int ratio = 10;
   bit ddr = 1'b1;
   bit drive_ddr = 1'b1;
+  int rx_tap [PINS];
   int tx_tap [PINS];
   int slip [PINS];
   int slip_next [PINS];
@@ -237,21 +238,114 @@ module iob_bank_tb;
   longint tx_delay [PINS];
   logic [PINS-1:0] align_mask = '1;
 
+  // Tap changes of each line, path 0 receive and 1 transmit. An entry at
+  // time 0 is a delay that has held for as long as the checkers look back.
+  localparam int RECEIVE = 0;
+  localparam int TRANSMIT = 1;
+  longint tap_change_ps [2][PINS][TAP_CHANGES];
+  longint tap_change_delay [2][PINS][TAP_CHANGES];
+  int tap_change_tap [2][PINS][TAP_CHANGES];
+  int tap_change_head [2][PINS];
+  int tap_change_count [2][PINS];
+
+  // Fabric steps launched after word edge k land at word edge k + 2. The
+  // model does not follow a step that an APB write or a calibration
+  // overrides, so the runs that make those check their own results.
+  logic [PINS-1:0] step_due [2][4];
+  logic [PINS-1:0] step_up_due [2][4];
+
   task automatic reset_model();
     ratio = 10;
     ddr = 1'b1;
     drive_ddr = 1'b1;
     for (int p = 0; p < PINS; p++) begin
+      rx_tap[p] = 0;
       tx_tap[p] = 0;
       slip[p] = 0;
       slip_pending[p] = 1'b0;
     end
-    update_tx_delays();
+    for (int i = 0; i < 4; i++) begin
+      step_due[RECEIVE][i] = '0;
+      step_due[TRANSMIT][i] = '0;
+    end
+    update_line_delays();
   endtask
 
-  function automatic void update_tx_delays();
+  function automatic void restart_tap_history(int path, int p);
+    int tap;
+    tap = path == TRANSMIT ? tx_tap[p] : rx_tap[p];
+    tap_change_head[path][p] = 0;
+    tap_change_count[path][p] = 1;
+    tap_change_ps[path][p][0] = 0;
+    tap_change_tap[path][p][0] = tap;
+    tap_change_delay[path][p][0] = line_delay_ps(tap);
+  endfunction
+
+  function automatic void update_line_delays();
     for (int p = 0; p < PINS; p++) begin
       tx_delay[p] = line_delay_ps(tx_tap[p]);
+      restart_tap_history(RECEIVE, p);
+      restart_tap_history(TRANSMIT, p);
+    end
+  endfunction
+
+  // A tap set through APB, with checks of that pin held off or the grid off
+  function automatic void note_tap(bit transmit, int p, int tap);
+    if (transmit) begin
+      tx_tap[p] = tap;
+      tx_delay[p] = line_delay_ps(tap);
+      restart_tap_history(TRANSMIT, p);
+    end else begin
+      rx_tap[p] = tap;
+      restart_tap_history(RECEIVE, p);
+    end
+  endfunction
+
+  // Latest tap change before time t, or also at t when at_t is set
+  function automatic int tap_change_index(int path, int p, longint t, bit at_t);
+    int index;
+    index = tap_change_head[path][p];
+    for (int i = 0; i < tap_change_count[path][p]; i++) begin
+      if (tap_change_ps[path][p][index] < t || (at_t && tap_change_ps[path][p][index] == t)) begin
+        return index;
+      end
+      index = (index + TAP_CHANGES - 1) % TAP_CHANGES;
+    end
+    fail($sformatf("tap history of pin %0d too short", p));
+    return tap_change_head[path][p];
+  endfunction
+
+  // Steps due at this word edge
+  function automatic void apply_steps(longint word, longint t);
+    int due;
+    due = int'(word % 4);
+    for (int path = 0; path < 2; path++) begin
+      for (int p = 0; p < PINS; p++) begin
+        if (step_due[path][due][p]) begin
+          int old_tap;
+          int new_tap;
+          int head;
+          old_tap = path == TRANSMIT ? tx_tap[p] : rx_tap[p];
+          new_tap = stepped_tap(old_tap, step_up_due[path][due][p]);
+          if (new_tap != old_tap) begin
+            if (path == TRANSMIT) begin
+              tx_tap[p] = new_tap;
+              tx_delay[p] = line_delay_ps(new_tap);
+            end else begin
+              rx_tap[p] = new_tap;
+            end
+            head = (tap_change_head[path][p] + 1) % TAP_CHANGES;
+            tap_change_head[path][p] = head;
+            if (tap_change_count[path][p] < TAP_CHANGES) begin
+              tap_change_count[path][p]++;
+            end
+            tap_change_ps[path][p][head] = t;
+            tap_change_tap[path][p][head] = new_tap;
+            tap_change_delay[path][p][head] = line_delay_ps(new_tap);
+          end
+        end
+      end
+      step_due[path][due] = '0;
     end
   endfunction
 
@@ -379,17 +473,22 @@ module iob_bank_tb;
   bit clock_check = 1'b0;
   bit core_in_reset = 1'b1;
   longint reset_asserted_ps = 0;
+  longint reset_line_ps = 0;
   longint reset_released_ps = 0;
   bit first_word_pending = 1'b0;
+  longint first_rx_word = -10;
+  bit reset_edge_shown = 1'b0;
   longint tx_idle_from = 0;
   longint tx_idle_until = -1;
 
   logic [PINS*WORD_BITS-1:0] rx_expected [RING];
+  logic [PINS*WORD_BITS-1:0] rx_care [RING];
   logic [PINS*WORD_BITS-1:0] rx_seen [RING];
   logic [PINS*WORD_BITS-1:0] tx_launched [RING];
   logic [PINS*T_BITS-1:0] tx_launched_t [RING];
   logic [PINS*WORD_BITS-1:0] pad_o_seen [RING];
   logic [PINS*WORD_BITS-1:0] pad_t_seen [RING];
+  logic [PINS*WORD_BITS-1:0] tx_care [RING];
 
   typedef enum int {
     CHECK_OFF,
@@ -414,18 +513,41 @@ module iob_bank_tb;
   longint rx_words_checked = 0;
   longint tx_words_checked = 0;
 
+  // Bit k is sampled at edge h from the pad as it was one line delay
+  // earlier. A bit sampled while a tap change is still passing the line is
+  // not cared for. Bits sampled at or before reset_edge read 0.
   function automatic logic [WORD_BITS-1:0] expected_rx_word(int p, longint h0, int word_ratio_now, bit word_ddr_now,
-                                                             int word_slip);
+                                                             int word_slip, longint reset_edge,
+                                                             output logic [WORD_BITS-1:0] care);
     logic [WORD_BITS-1:0] word;
     word = '0;
+    care = '0;
     for (int k = 0; k < word_ratio_now; k++) begin
       longint h;
+      longint sample;
+      longint delay;
+      longint slot;
+      int index;
       if (word_ddr_now) begin
         h = h0 - word_ratio_now - 2 + k - word_slip;
       end else begin
         h = h0 - 2 * (word_ratio_now + 1 - k) - 2 * word_slip;
       end
-      word[k] = h >= 0 ? pad_history[h % HISTORY][p] : 1'b0;
+      care[k] = 1'b1;
+      if (h >= 0 && h > reset_edge) begin
+        sample = edge_ps(h);
+        index = tap_change_index(RECEIVE, p, sample, 1'b0);
+        delay = tap_change_delay[RECEIVE][p][index];
+        if (tap_change_ps[RECEIVE][p][index] > 0 && sample < tap_change_ps[RECEIVE][p][index] + delay) begin
+          care[k] = 1'b0;
+        end else begin
+          slot = h;
+          while (slot > 0 && edge_ps(slot) - quarter_ps > sample - delay) begin
+            slot--;
+          end
+          word[k] = pad_history[slot % HISTORY][p];
+        end
+      end
     end
     return word;
   endfunction
@@ -452,6 +574,7 @@ module iob_bank_tb;
     end
     if (first_word_pending) begin
       first_word_pending = 1'b0;
+      first_rx_word = word_count;
       tx_idle_from = word_count;
       tx_idle_until = word_count + 1;
       if (t > reset_released_ps + (word_steps(ddr, ratio) + 4) * period_ps) begin
@@ -463,6 +586,7 @@ module iob_bank_tb;
     word_h[e] = h;
     word_ratio[e] = ratio;
     word_ddr[e] = ddr;
+    apply_steps(word_count, t);
 
     // Slips take effect on the word completed two edges after the pulse
     for (int p = 0; p < PINS; p++) begin
@@ -473,7 +597,9 @@ module iob_bank_tb;
     end
 
     for (int p = 0; p < PINS; p++) begin
-      rx_expected[e][WORD_BITS*p +: WORD_BITS] = expected_rx_word(p, h, ratio, ddr, slip[p]);
+      logic [WORD_BITS-1:0] care;
+      rx_expected[e][WORD_BITS*p +: WORD_BITS] = expected_rx_word(p, h, ratio, ddr, slip[p], -1, care);
+      rx_care[e][WORD_BITS*p +: WORD_BITS] = care;
     end
 
     if (word_count > 3) begin
@@ -492,7 +618,61 @@ module iob_bank_tb;
     end
     rx_seen[n % RING] = fab_rx_data;
     rx_compare(n);
+    if (n == first_rx_word + 4) begin
+      check_first_words(first_rx_word);
+    end
   end
+
+  // The first two words after a core reset. Bits sampled while the core was
+  // in reset read 0. The core leaves reset on one edge for every pin, so one
+  // edge between the release of edge_rst_n and the first word edge must
+  // explain every pin's words.
+  function automatic void check_first_words(longint f);
+    longint last_edge;
+    int fewest;
+    int fewest_pin;
+    longint fewest_edge;
+    last_edge = word_h[f % RING];
+    fewest = PINS + 1;
+    fewest_pin = -1;
+    fewest_edge = -1;
+    for (longint reset_edge = nearest_edge(reset_released_ps) - 1; reset_edge <= last_edge; reset_edge++) begin
+      int wrong;
+      int wrong_pin;
+      wrong = 0;
+      wrong_pin = -1;
+      for (int p = 0; p < PINS; p++) begin
+        for (longint w = f; w <= f + 1; w++) begin
+          longint e;
+          e = w % RING;
+          if (rx_drive[p] != DRIVE_EYE) begin
+            logic [WORD_BITS-1:0] expected;
+            logic [WORD_BITS-1:0] care;
+            expected = expected_rx_word(p, word_h[e], word_ratio[e], word_ddr[e], 0, reset_edge, care);
+            if (((rx_seen[(w + 3) % RING][WORD_BITS*p +: WORD_BITS] ^ expected) & care) != '0 && wrong_pin != p) begin
+              wrong++;
+              wrong_pin = p;
+            end
+          end
+        end
+      end
+      if (wrong < fewest) begin
+        fewest = wrong;
+        fewest_pin = wrong_pin;
+        fewest_edge = reset_edge;
+      end
+      if (wrong == 0) begin
+        if (!reset_edge_shown) begin
+          $display("bench: the core leaves reset %0d edge-clock half periods before its first word edge",
+                   last_edge - reset_edge);
+          reset_edge_shown = 1'b1;
+        end
+        return;
+      end
+    end
+    fail($sformatf("the first two received words after core reset fit no single edge at which the core left reset (at best %0d pins differ, pin %0d with the edge %0d half periods before the first word edge)",
+                   fewest, fewest_pin, last_edge - fewest_edge));
+  endfunction
 
   function automatic void rx_compare(longint n);
     if (rx_check == CHECK_MEASURE && n >= rx_from + MAX_LATENCY + MEASURE_WORDS - 1) begin
@@ -507,8 +687,9 @@ module iob_bank_tb;
         score = 0;
         for (longint w = n - MEASURE_WORDS + 1; w <= n; w++) begin
           for (int p = 0; p < PINS; p++) begin
-            if (rx_mask[p] && rx_seen[w % RING][WORD_BITS*p +: WORD_BITS] ==
-                rx_expected[(w - latency) % RING][WORD_BITS*p +: WORD_BITS]) begin
+            if (rx_mask[p] && ((rx_seen[w % RING][WORD_BITS*p +: WORD_BITS] ^
+                                rx_expected[(w - latency) % RING][WORD_BITS*p +: WORD_BITS]) &
+                               rx_care[(w - latency) % RING][WORD_BITS*p +: WORD_BITS]) == '0) begin
               score++;
             end
           end
@@ -539,13 +720,15 @@ module iob_bank_tb;
         if (rx_mask[p]) begin
           logic [WORD_BITS-1:0] seen;
           logic [WORD_BITS-1:0] expected;
+          logic [WORD_BITS-1:0] care;
           seen = rx_seen[n % RING][WORD_BITS*p +: WORD_BITS];
           expected = rx_expected[e][WORD_BITS*p +: WORD_BITS];
-          if (seen == expected) begin
-            good += word_ratio[e];
+          care = rx_care[e][WORD_BITS*p +: WORD_BITS];
+          if (((seen ^ expected) & care) == '0) begin
+            good += $countones(care);
           end else begin
-            fail($sformatf("fab_rx_data pin %0d: word complete at edge %0d is %03h, expected %03h",
-                           p, n - rx_latency, seen, expected));
+            fail($sformatf("fab_rx_data pin %0d: word complete at edge %0d is %03h, expected %03h in bits %03h (tap %0d)",
+                           p, n - rx_latency, seen, expected, care, rx_tap[p]));
           end
         end
       end
@@ -587,7 +770,8 @@ module iob_bank_tb;
 
   typedef enum int {
     T_DRIVE,
-    T_TURNAROUND
+    T_TURNAROUND,
+    T_ALTERNATE
   } tx_t_t;
 
   tx_data_t tx_data_kind [PINS];
@@ -616,6 +800,9 @@ module iob_bank_tb;
         end
       end
       t_word = '0;
+      if (tx_t_kind[p] == T_ALTERNATE) begin
+        t_word = k[0] ? 4'b0101 : 4'b1010;
+      end
       if (tx_t_kind[p] == T_TURNAROUND) begin
         case (junk[31:29])
           3'd0, 3'd1: t_word = 4'b1111;
@@ -645,6 +832,10 @@ module iob_bank_tb;
     fab_tx_tap_step = tx_step_request;
     fab_tx_tap_up = tx_up_request;
     fab_rx_slip = slip_request;
+    step_due[RECEIVE][(k + 2) % 4] = rx_step_request;
+    step_up_due[RECEIVE][(k + 2) % 4] = rx_up_request;
+    step_due[TRANSMIT][(k + 2) % 4] = tx_step_request;
+    step_up_due[TRANSMIT][(k + 2) % 4] = tx_up_request;
     for (int p = 0; p < PINS; p++) begin
       if (slip_request[p]) begin
         slip_next[p] = (slip[p] + 1) % ratio;
@@ -689,15 +880,31 @@ module iob_bank_tb;
         if (p == probe_pin && pad_o[p] != last_pad_o[p]) begin
           probe_time.push_back(t);
         end
+        if (core_in_reset && !edge_rst_n && t > reset_asserted_ps + reset_line_ps) begin
+          fail($sformatf("pin %0d: %s changes while edge_rst_n is asserted", p,
+                         pad_t[p] != last_pad_t[p] ? "pad_t" : "pad_o"));
+        end
+
+        // Changes that leave the line while a tap change passes it are not
+        // checked. The last of those comes a grid step before the first bit
+        // launched at the new tap.
         if (align_check && align_mask[p] && !core_in_reset) begin
           longint launch;
           longint h;
-          launch = t - tx_delay[p];
-          h = nearest_edge(launch);
-          if (launch - edge_ps(h) > 6 || edge_ps(h) - launch > 6 || (!ddr && (h & 1) != 0)) begin
-            fail($sformatf("pin %0d: %s changes %0d ps after an edge-clock edge at tap %0d, expected %0d ps",
-                           p, pad_t[p] != last_pad_t[p] ? "pad_t" : "pad_o", t - edge_ps(nearest_edge(t - 1000)),
-                           tx_tap[p], tx_delay[p]));
+          int index;
+          longint changed;
+          longint delay;
+          index = tap_change_index(TRANSMIT, p, t, 1'b1);
+          changed = tap_change_ps[TRANSMIT][p][index];
+          delay = tap_change_delay[TRANSMIT][p][index];
+          if (changed == 0 || t > changed + delay - period_ps / (4 * GRID_STEPS)) begin
+            launch = t - delay;
+            h = nearest_edge(launch);
+            if (launch - edge_ps(h) > 6 || edge_ps(h) - launch > 6 || (!ddr && (h & 1) != 0)) begin
+              fail($sformatf("pin %0d: %s changes %0d ps after an edge-clock edge at tap %0d, expected %0d ps",
+                             p, pad_t[p] != last_pad_t[p] ? "pad_t" : "pad_o", t - edge_ps(nearest_edge(t - delay)),
+                             tap_change_tap[TRANSMIT][p][index], delay));
+            end
           end
         end
       end
@@ -720,7 +927,8 @@ module iob_bank_tb;
   endfunction
 
   // Cycle n runs from word edge n to n + 1. Each bit is read in the middle of
-  // its slot, after the pin's line delay.
+  // its slot, after the line delay of the tap it left with. A bit that a tap
+  // change meets on its way is not cared for.
   function automatic void tx_cycle(longint n);
     longint e;
     int cycle_ratio;
@@ -731,22 +939,32 @@ module iob_bank_tb;
     for (int p = 0; p < PINS; p++) begin
       logic [WORD_BITS-1:0] o_bits;
       logic [WORD_BITS-1:0] t_bits;
+      logic [WORD_BITS-1:0] care;
       o_bits = '0;
       t_bits = '0;
+      care = '0;
       for (int j = 0; j < cycle_ratio; j++) begin
         longint h;
         longint start;
         longint length;
+        longint read;
+        int index;
         logic [1:0] value;
         h = word_h[e] + (cycle_ddr ? j : 2 * j);
         start = edge_ps(h);
         length = cycle_ddr ? edge_ps(h + 1) - start : period_ps;
-        value = pad_value_at(p, start + length / 2 + tx_delay[p]);
-        o_bits[j] = value[0];
-        t_bits[j] = value[1];
+        index = tap_change_index(TRANSMIT, p, start, 1'b1);
+        read = start + length / 2 + tap_change_delay[TRANSMIT][p][index];
+        if (tap_change_index(TRANSMIT, p, read, 1'b1) == index) begin
+          value = pad_value_at(p, read);
+          o_bits[j] = value[0];
+          t_bits[j] = value[1];
+          care[j] = 1'b1;
+        end
       end
       pad_o_seen[e][WORD_BITS*p +: WORD_BITS] = o_bits;
       pad_t_seen[e][WORD_BITS*p +: WORD_BITS] = t_bits;
+      tx_care[e][WORD_BITS*p +: WORD_BITS] = care;
     end
 
     // Nothing leaves before the first word after a core reset
@@ -757,7 +975,7 @@ module iob_bank_tb;
       first = -1;
       for (int p = 0; p < PINS; p++) begin
         if (tx_mask[p] && (pad_o_seen[e][WORD_BITS*p +: WORD_BITS] != '0 ||
-                           pad_t_seen[e][WORD_BITS*p +: WORD_BITS] != ratio_mask(cycle_ratio))) begin
+                           pad_t_seen[e][WORD_BITS*p +: WORD_BITS] != tx_care[e][WORD_BITS*p +: WORD_BITS])) begin
           driving++;
           if (first < 0) begin
             first = p;
@@ -812,14 +1030,15 @@ module iob_bank_tb;
       for (int p = 0; p < PINS; p++) begin
         if (tx_mask[p]) begin
           if (tx_matches(n, n - tx_latency, p)) begin
-            good += cycle_ratio;
+            good += $countones(tx_care[e][WORD_BITS*p +: WORD_BITS]);
           end else begin
             logic [WORD_BITS-1:0] mask;
-            mask = ratio_mask(cycle_ratio);
-            fail($sformatf("pin %0d word cycle %0d: pad_o %03h pad_t %03h, expected %03h and %03h",
+            mask = tx_care[e][WORD_BITS*p +: WORD_BITS];
+            fail($sformatf("pin %0d word cycle %0d: pad_o %03h pad_t %03h, expected %03h and %03h in bits %03h (tap %0d)",
                            p, n, pad_o_seen[e][WORD_BITS*p +: WORD_BITS], pad_t_seen[e][WORD_BITS*p +: WORD_BITS],
                            tx_launched[(n - tx_latency) % RING][WORD_BITS*p +: WORD_BITS] & mask,
-                           expand_tristate(tx_launched_t[(n - tx_latency) % RING][T_BITS*p +: T_BITS], cycle_ratio)));
+                           expand_tristate(tx_launched_t[(n - tx_latency) % RING][T_BITS*p +: T_BITS], cycle_ratio) & mask,
+                           mask, tx_tap[p]));
           end
         end
       end
@@ -834,10 +1053,10 @@ module iob_bank_tb;
     logic [WORD_BITS-1:0] mask;
     e = n % RING;
     s = source % RING;
-    mask = ratio_mask(word_ratio[e]);
-    return pad_o_seen[e][WORD_BITS*p +: WORD_BITS] == (tx_launched[s][WORD_BITS*p +: WORD_BITS] & mask) &&
-           pad_t_seen[e][WORD_BITS*p +: WORD_BITS] ==
-             expand_tristate(tx_launched_t[s][T_BITS*p +: T_BITS], word_ratio[e]);
+    mask = tx_care[e][WORD_BITS*p +: WORD_BITS];
+    return ((pad_o_seen[e][WORD_BITS*p +: WORD_BITS] ^ tx_launched[s][WORD_BITS*p +: WORD_BITS]) & mask) == '0 &&
+           ((pad_t_seen[e][WORD_BITS*p +: WORD_BITS] ^
+             expand_tristate(tx_launched_t[s][T_BITS*p +: T_BITS], word_ratio[e])) & mask) == '0;
   endfunction
 
   // Checker control
@@ -1009,13 +1228,9 @@ module iob_bank_tb;
     checks_on();
   endtask
 
-  task automatic set_tx_tap(int p, int tap);
-    align_mask[p] = 1'b0;
-    write_ok(addr_tx_tap(p), 32'(tap));
-    tx_tap[p] = tap;
-    update_tx_delays();
-    wait_words(2);
-    align_mask[p] = 1'b1;
+  task automatic write_tap(bit transmit, int p, int tap);
+    write_ok(transmit ? addr_tx_tap(p) : addr_rx_tap(p), 32'(tap));
+    note_tap(transmit, p, tap);
   endtask
 
   // Core reset
@@ -1023,6 +1238,16 @@ module iob_bank_tb;
   task automatic core_reset_assert();
     checks_off();
     core_in_reset = 1'b1;
+    first_rx_word = -10;
+    reset_line_ps = 0;
+    for (int p = 0; p < PINS; p++) begin
+      if (tx_delay[p] > reset_line_ps) begin
+        reset_line_ps = tx_delay[p];
+      end
+    end
+    if (iob_delay_grid_pkg::enable) begin
+      reset_line_ps += period_ps / (2 * GRID_STEPS);
+    end
     reset_asserted_ps = now_ps();
     edge_rst_n = 1'b0;
     reset_model();
@@ -1034,6 +1259,18 @@ module iob_bank_tb;
     core_in_reset = 1'b0;
     first_word_pending = 1'b1;
   endtask
+
+  // The reset acts at once, and the pads show it as soon as the bits in
+  // flight have left the lines
+  always @(negedge edge_rst_n) begin : reset_outputs
+    #(real'(reset_line_ps + 100) / 1000.0);
+    if (!edge_rst_n && (pad_o != '0 || pad_t != '1)) begin
+      fail($sformatf("pad_o or pad_t not at 0 and 1 %0d ps after edge_rst_n is asserted", reset_line_ps + 100));
+    end
+    if (!edge_rst_n && fab_rx_data != '0) begin
+      fail("fab_rx_data not 0 just after edge_rst_n is asserted");
+    end
+  end
 
   // Outputs held while the core is in reset
   initial begin
@@ -1144,9 +1381,13 @@ module iob_bank_tb;
     end
   endtask
 
-  // Latency at the fastest and the slowest word clock
+  // Latency at the fastest and the slowest word clock, and at every ratio
 
   task automatic run_latency();
+    // Tristate words that release and drive
+    for (int p = 0; p < PINS; p++) begin
+      tx_t_kind[p] = T_TURNAROUND;
+    end
     wait_words(40);
     set_mode(1'b1, 4);
     wait_words(150);
@@ -1154,6 +1395,10 @@ module iob_bank_tb;
     wait_words(50);
     set_mode(1'b0, 4);
     wait_words(50);
+    for (int r = 5; r <= 9; r++) begin
+      set_mode(r % 2 == 0, r);
+      wait_words(30);
+    end
     set_mode(1'b1, 10);
     wait_words(40);
   endtask
@@ -1172,7 +1417,7 @@ module iob_bank_tb;
         tx_tap[p] = tap;
       end
     end
-    update_tx_delays();
+    update_line_delays();
   endtask
 
   task automatic run_turnaround();
@@ -1194,26 +1439,27 @@ module iob_bank_tb;
     wait_words(30);
   endtask
 
-  // Slips 0, 1, R/2 and R-1, and one pin wrapped through R
+  // Slips wrapped through R on every pin
 
   task automatic run_slip_mode(bit slip_ddr, int slip_ratio);
     int target [PINS];
     int pulses;
     logic [31:0] status;
     set_mode(slip_ddr, slip_ratio);
+
+    // Every pin wraps once, and ends at 0, 1, R/2 or R-1
     for (int p = 0; p < PINS; p++) begin
       case (p % 4)
-        0: target[p] = 0;
-        1: target[p] = slip_ratio - 1;
-        2: target[p] = 1;
-        default: target[p] = slip_ratio / 2;
+        0: target[p] = slip_ratio;
+        1: target[p] = 2 * slip_ratio - 1;
+        2: target[p] = slip_ratio + 1;
+        default: target[p] = slip_ratio + slip_ratio / 2;
       endcase
     end
-    target[PINS - 1] = slip_ratio;
 
     // The checker follows each pulse in the bench model, so every word on
     // the way is checked too.
-    pulses = slip_ratio;
+    pulses = 2 * slip_ratio - 1;
     for (int i = 0; i < pulses; i++) begin
       for (int p = 0; p < PINS; p++) begin
         slip_request[p] = target[p] > i;
@@ -1239,6 +1485,7 @@ module iob_bank_tb;
     run_slip_mode(1'b1, 4);
     run_slip_mode(1'b1, 10);
     run_slip_mode(1'b0, 10);
+    run_slip_mode(1'b0, 9);
 
     // A MODE write clears every slip
     set_mode(1'b1, 10);
@@ -1462,6 +1709,53 @@ module iob_bank_tb;
     rx_mask = '1;
     checks_on();
     wait_words(20);
+    saturated_calibration();
+  endtask
+
+  // Counts above 255 read 0xFF in the eye map. Every pin is held low, so
+  // every bit it receives is in error, about 280 a tap with a dwell of 28
+  // words at ratio 10.
+  task automatic saturated_calibration();
+    logic [31:0] data;
+    logic [31:0] status;
+    apb_result_t result;
+    int polls;
+    rx_mask = '0;
+    for (int p = 0; p < PINS; p++) begin
+      rx_drive[p] = DRIVE_LOW;
+    end
+    write_ok(ADDR_SETTLE, 32'd1);
+    write_ok(ADDR_CAL_CTRL, {16'd28, 8'd0, 8'h0F});
+    polls = 0;
+    do begin
+      wait_words(40);
+      read_value(ADDR_CAL_STATUS, status);
+      polls++;
+    end while (status[3:0] != 4'b0 && polls < 100);
+    if (status[11:0] != 12'hFF0) begin
+      fail($sformatf("CAL_STATUS %08h after a calibration with every pin held low, expected done and failed 1111",
+                     status));
+    end
+
+    // All four words of one tap in each group
+    for (int group = 0; group < 4; group++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        int address;
+        address = 4 * ((9 * group + 5) % TAPS) + quarter;
+        read_eye_word(group, address, data, result);
+        if (result != APB_OK || data != 32'hFFFF_FFFF) begin
+          fail($sformatf("eye map word %0d of group %0d reads %08h (%s) with every pin held low, expected FFFFFFFF",
+                         address, group, data, result.name()));
+        end
+      end
+    end
+    for (int p = 0; p < PINS; p++) begin
+      rx_drive[p] = DRIVE_PRBS;
+    end
+    wait_words(4);
+    rx_mask = '1;
+    checks_on();
+    wait_words(10);
   endtask
 
   // Each reset alone in mid-traffic
@@ -1597,6 +1891,10 @@ module iob_bank_tb;
   endtask
 
   task automatic run_resets();
+    // Tristate words that release and drive, so a reset meets both
+    for (int p = 0; p < PINS; p++) begin
+      tx_t_kind[p] = T_TURNAROUND;
+    end
     wait_words(10);
 
     // Core reset alone against pending core-side accesses
@@ -1638,8 +1936,8 @@ module iob_bank_tb;
     logic [31:0] status;
     pins = '{5, 22, 41, 60, 0, 30, 47, 63};
     wait_words(10);
-    for (int i = 0; i < 8; i++) begin
-      write_ok(addr_pin_status(pins[i]), 32'h0);
+    for (int p = 0; p < PINS; p++) begin
+      write_ok(addr_pin_status(p), 32'h0);
     end
     wait_words(20);
     for (int i = 0; i < 8; i++) begin
@@ -1651,8 +1949,8 @@ module iob_bank_tb;
     rx_mask[22] = 1'b0;
     rx_mask[41] = 1'b0;
     rx_mask[60] = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      model_errors[pins[i]] = 0;
+    for (int p = 0; p < PINS; p++) begin
+      model_errors[p] = 0;
     end
     wait_words(2);
 
@@ -1678,8 +1976,10 @@ module iob_bank_tb;
     end
     rx_drive[60] = DRIVE_PRBS;
     wait_words(20);
-    for (int i = 0; i < 8; i++) begin
-      read_expect(addr_pin_status(pins[i]), 32'(model_errors[pins[i]]), 32'h0000_FFFF);
+
+    // Every pin, so a checker that counts clean bits shows too
+    for (int p = 0; p < PINS; p++) begin
+      read_expect(addr_pin_status(p), 32'(model_errors[p]), 32'h000F_FFFF);
     end
     $display("bench: error counts %0d %0d %0d %0d", model_errors[5], model_errors[22], model_errors[41],
              model_errors[60]);
@@ -1772,7 +2072,7 @@ module iob_bank_tb;
     write_error(addr_tx_tap(7), 32'(TAPS));
     write_error(addr_rx_tap(7), 32'd127);
     read_expect(addr_rx_tap(7), 32'h0, 32'hFFFF_FFFF);
-    write_ok(addr_rx_tap(7), 32'(TAPS - 1));
+    write_tap(1'b0, 7, TAPS - 1);
     read_expect(addr_rx_tap(7), 32'(TAPS - 1), 32'hFFFF_FFFF);
 
     // Other fields
@@ -1791,19 +2091,19 @@ module iob_bank_tb;
     read_expect(addr_rx_tap(9), 32'd3, 32'hFFFF_FFFF);
     fabric_steps(9, 1'b0, 1'b0, 5);
     read_expect(addr_rx_tap(9), 32'd0, 32'hFFFF_FFFF);
-    write_ok(addr_rx_tap(9), 32'(TAPS - 2));
+    write_tap(1'b0, 9, TAPS - 2);
     fabric_steps(9, 1'b0, 1'b1, 3);
     read_expect(addr_rx_tap(9), 32'(TAPS - 1), 32'hFFFF_FFFF);
     fabric_steps(10, 1'b1, 1'b1, 2);
     read_expect(addr_tx_tap(10), 32'd2, 32'hFFFF_FFFF);
     fabric_steps(10, 1'b1, 1'b0, 4);
     read_expect(addr_tx_tap(10), 32'd0, 32'hFFFF_FFFF);
-    write_ok(addr_tx_tap(10), 32'(TAPS - 1));
+    write_tap(1'b1, 10, TAPS - 1);
     fabric_steps(10, 1'b1, 1'b1, 2);
     read_expect(addr_tx_tap(10), 32'(TAPS - 1), 32'hFFFF_FFFF);
-    write_ok(addr_tx_tap(10), 32'd0);
-    write_ok(addr_rx_tap(9), 32'd0);
-    write_ok(addr_rx_tap(7), 32'd0);
+    write_tap(1'b1, 10, 0);
+    write_tap(1'b0, 9, 0);
+    write_tap(1'b0, 7, 0);
 
     tap_priority();
     checks_on();
@@ -1909,9 +2209,99 @@ module iob_bank_tb;
     tx_mask[q] = 1'b1;
     align_mask[q] = 1'b1;
     tx_tap[q] = 0;
-    update_tx_delays();
+    update_line_delays();
     set_mode(1'b1, 10);
   endtask
+
+  // Every tap of every line, stepped from the fabric with the grid on. The
+  // checkers follow each step, so every pad change must land exactly one
+  // line delay after its edge, and every received word must come from the
+  // pad slot that the line delay selects.
+
+  task automatic read_taps();
+    for (int p = 0; p < PINS; p++) begin
+      read_expect(addr_rx_tap(p), 32'(rx_tap[p]), 32'hFFFF_FFFF);
+      read_expect(addr_tx_tap(p), 32'(tx_tap[p]), 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic run_taps();
+    // Receive taps up, one step every two word cycles, while the transmit
+    // taps go up and down, one step a word cycle. The tristate words
+    // alternate, so pad_t changes at every boundary of its bits.
+    for (int p = 0; p < PINS; p++) begin
+      tx_t_kind[p] = T_ALTERNATE;
+    end
+    delays_on();
+    checks_on();
+    for (int i = 0; i < 2 * TAPS; i++) begin
+      rx_step_request = i % 2 == 0 ? '1 : '0;
+      rx_up_request = '1;
+      tx_step_request = '1;
+      tx_up_request = i < TAPS ? '1 : '0;
+      wait_words(1);
+    end
+
+    // A different tap on each pin, receive taps down and transmit taps up
+    for (int i = 0; i < TAPS; i++) begin
+      for (int p = 0; p < PINS; p++) begin
+        rx_step_request[p] = i % 2 == 0 && i / 2 < TAPS / 2 - 1 - (7 * p + 3) % (TAPS / 2 - 1);
+        rx_up_request[p] = 1'b0;
+        tx_step_request[p] = i < (11 * p + 5) % TAPS;
+        tx_up_request[p] = 1'b1;
+      end
+      wait_words(1);
+    end
+    wait_words(8);
+    delays_off();
+    set_mode(1'b1, 4);
+
+    // Tap writes to two pins of each group, with values that no other pin of
+    // the group holds, then every tap read back. A write that reaches
+    // another pin, or misses its own, shows there.
+    for (int group = 0; group < 4; group++) begin
+      int first;
+      int second;
+      first = 16 * group + (5 * group + 2) % 16;
+      second = 16 * group + (7 * group + 11) % 16;
+      write_tap(1'b0, first, unused_tap(1'b0, group));
+      write_tap(1'b0, second, unused_tap(1'b0, group));
+      write_tap(1'b1, second, unused_tap(1'b1, group));
+      write_tap(1'b1, first, unused_tap(1'b1, group));
+    end
+    read_taps();
+
+    // The pin written last in each group, against a later write to the other
+    for (int group = 0; group < 4; group++) begin
+      int first;
+      int second;
+      first = 16 * group + (5 * group + 2) % 16;
+      second = 16 * group + (7 * group + 11) % 16;
+      write_tap(1'b0, first, unused_tap(1'b0, group));
+      write_tap(1'b1, second, unused_tap(1'b1, group));
+      read_expect(addr_rx_tap(second), 32'(rx_tap[second]), 32'hFFFF_FFFF);
+      read_expect(addr_tx_tap(first), 32'(tx_tap[first]), 32'hFFFF_FFFF);
+    end
+    checks_on();
+    wait_words(10);
+  endtask
+
+  // Lowest tap that no pin of the group holds
+  function automatic int unused_tap(bit transmit, int group);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      bit used;
+      used = 1'b0;
+      for (int p = 16 * group; p < 16 * group + 16; p++) begin
+        if ((transmit ? tx_tap[p] : rx_tap[p]) == tap) begin
+          used = 1'b1;
+        end
+      end
+      if (!used) begin
+        return tap;
+      end
+    end
+    return 0;
+  endfunction
 
   // Watchdog and run selection
 
@@ -1953,6 +2343,7 @@ module iob_bank_tb;
       "resets": run_resets();
       "prbs": run_prbs();
       "registers": run_registers();
+      "taps": run_taps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

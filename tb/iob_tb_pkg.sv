@@ -9,6 +9,7 @@ package iob_tb_pkg;
   localparam int RING = 64;
   localparam int HISTORY = 512;
   localparam int CHANGES = 64;
+  localparam int TAP_CHANGES = 16;
 
   // Latency search
   localparam int MAX_LATENCY = 6;
@@ -39,6 +40,14 @@ package iob_tb_pkg;
 
   function automatic logic [31:0] mode_value(bit ddr, int ratio);
     return {24'b0, 4'(ratio), 3'b0, ddr};
+  endfunction
+
+  // Tap after a fabric step, held at either end
+  function automatic int stepped_tap(int tap, bit up);
+    if (up) begin
+      return tap < iob_pkg::TAPS - 1 ? tap + 1 : tap;
+    end
+    return tap > 0 ? tap - 1 : tap;
   endfunction
 
   function automatic int word_steps(bit ddr, int ratio);
