@@ -8,4 +8,4 @@ b1,1b11ae0,iob_bank,placement,1.127,0.000,-3.121,0,,2176830,"group abstract of t
 b2,3a2c420,iob_bank,placement,1.089,0.000,-3.069,0,,,"3462 x 1111 um, north tier 110 um; group views from the stitched group; ff hold miss only at word_clk_out before the tree; estimate (abstract, typical-only SRAM)"
 bench1,0e4963b,iob_bank,bench,,,,,,,"eight runs pass; 11,519 Mb/s each way, latency 3 and 3 in every run"
 mut1,0e4963b,iob_bank,mutants,,,,,,,"20 of 30 and 10 of 20 control caught; survivors in single-pin delay-line decoders, slip wrap, fabric steps, tap select"
-scan1,1ea97a8,iob_group,scan flush,,,,,,,"8 chains of 261 return the flush pattern and a walking one; damaged copy fails on chains 0, 2 and 5"
+scan1,6ab3fb1,iob_group,scan flush,,,,,,,"8 chains of 261 return the flush pattern and a walking one; damaged copy fails on chains 0, 2 and 5"
