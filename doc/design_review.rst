@@ -145,7 +145,7 @@ the word open.
      - low
      - Corrected, and derived from the clock edges in the specification.
      - Setup of the SRAM read paths at ss, marked as an estimate on the
-       typical-only view (open: test planned)
+       typical-only view (open: the placed bank's estimate is +9.24 ns of setup slack on the port-1 read at ss, run ``b2``; no routed figure yet)
    * - S1
      - ``pad_t`` bypasses the transmit delay line. At transmit tap 40 (about
        20 ns at ss, 3.6 DDR bits) the driver turns off before the last bits
@@ -200,4 +200,4 @@ the word open.
      - medium
      - Case analysis moved to the select pins of the delay cells.
      - Setup and hold in both modes at ss and ff, with the tap registers'
-       paths timed (open: test planned)
+       paths timed: the routed group in both modes at ss, tt and ff, with shift-mode hold +0.085 ns at ff (run ``g6``); the bank is open

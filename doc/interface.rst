@@ -478,6 +478,11 @@ Resets
    * - ``presetn``
      - The APB side returns to idle and SCRATCH to 0. The core keeps its configuration and traffic goes on. A core-side request that was pending is completed or dropped by the core. Until a round trip through the core's synchronizers shows that the old request and acknowledge are both low, new core-side accesses wait with ``apb_pready`` low; they then proceed as usual.
 
+The outputs take their reset values as soon as ``edge_rst_n`` is asserted:
+``fab_rx_data`` at once, ``pad_o`` and ``pad_t`` after the transmit line's
+delay. Bits that were sampled while the core was in reset read 0 in the first
+receive words after it.
+
 After ``edge_rst_n`` is released the core leaves reset on one edge-clock edge
 in every group, so every pin has the same latency. The first word edge comes
 within ``N + 4`` edge-clock cycles. STATUS bit 0 reads 1 until the release has

@@ -3,9 +3,11 @@ g1,c74e418,iob_group,synthesis,,,,,,216413,"first synthesis at TAPS 64 of the fi
 g2,c74e418,iob_group,placement,-0.884,,,,,254030,"TAPS 64, 700 x 440 um, 87% utilization, delay stages scattered by the placer"
 g3,10fb624,iob_group,placement,-1.379,-65.080,-0.063,0,,201713,"TAPS 32 (17,555 cells), 700 x 440 um, 69%; scan_en free in func: half-cycle scan-enable paths into falling-edge pad flops"
 g4,10fb624,iob_group,placement,0.118,0.000,-0.079,0,,202258,"832 x 520 um, 49%; delay lines placed by script; scan_en 0 in func; hold before the tree"
-g5,see g5 record,iob_group,detailed route,-0.937,-7.190,0.012,0,see g5 record,219771,"scan stitched (8 chains of 261), tree, repair at ss and ff, routed; extracted at ss"
+g5,3a2c420,iob_group,routed GDS,-1.431,-10.74,0.069,0,0,216052,"scan stitched (8 chains of 261), tree, hold repair at ff then ss, routed with 964 diodes; extracted; worst setup scan_in into falling-edge chain heads, then pad_o[3] -0.077 and pad_i[13] -0.044"
 b1,1b11ae0,iob_bank,placement,1.127,0.000,-3.121,0,,2176830,"group abstract of the 700 x 440 um placement; top 8,043 cells after synthesis"
 b2,3a2c420,iob_bank,placement,1.089,0.000,-3.069,0,,,"3462 x 1111 um, north tier 110 um; group views from the stitched group; ff hold miss only at word_clk_out before the tree; estimate (abstract, typical-only SRAM)"
 bench1,0e4963b,iob_bank,bench,,,,,,,"eight runs pass; 11,519 Mb/s each way, latency 3 and 3 in every run"
 mut1,0e4963b,iob_bank,mutants,,,,,,,"20 of 30 and 10 of 20 control caught; survivors in single-pin delay-line decoders, slip wrap, fabric steps, tap select"
 scan1,6ab3fb1,iob_group,scan flush,,,,,,,"8 chains of 261 return the flush pattern and a walking one; damaged copy fails on chains 0, 2 and 5"
+g6,3a2c420,iob_group,signoff timing and layout,-1.432,,0.069,,0,216052,"14 checks pass (structure, placement, grid, antenna, routing, power 13.75 mW, ir 0.016%, clocks, electrical, sdc, constrained, exceptions, corners, parasitics); slack fails"
+mut2,a103417,both,mutants,,,,,,,"bank 28 of 30 and 14 of 20 control; group 26 of 30 and 17 of 20; both pass"

@@ -13,6 +13,8 @@ OpenROAD Tcl driven by make.
 
 ![bank after placement](runs/bank_place.png)
 
+The bank after placement (run `b2`, commit 3a2c420): four groups over four SRAMs, the fabric tier at the top.
+
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 integration notes are `doc/integration.rst`.
@@ -22,8 +24,9 @@ integration notes are `doc/integration.rst`.
 The design is **not signed off**. The RTL, bench, constraints and both levels
 exist at full size. The group is routed; the bank is placed on its floorplan
 from an abstract of the group (its figures are estimates). No whole
-`signoff run` has been made yet. `signoff --only lock,design,bench,goals`
-passes at both levels; mutants are open.
+`signoff run` has been made yet. `signoff --only lock,design,bench,goals,mutants`
+passes at both levels. The routed group passes 14 of the 15 timing and
+layout checks; slack fails.
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -32,17 +35,17 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | routed, extracted: setup WNS -0.937 ns at ss, hold WNS +0.012 ns | `g5` |
+| Edge clock, group | 90 MHz (11.111 ns) | routed, extracted: setup WNS -0.077 ns on pads (`pad_o[3]`), -1.431 ns on scan_in paths since cut by the SDC but not yet rebuilt; hold WNS +0.069 ns | `g5`, `g6` |
 | Edge clock, bank | 90 MHz | placed, estimate: setup WNS +1.089 ns at ss; hold misses only at `word_clk_out` before its tree | `b2` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1` |
-| Group utilization | 50% | 49.1% placed, 53% routed | `g4`, `g5` |
+| Group utilization | 50% | 49.1% placed, 53.3% routed | `g4`, `g6` |
 | Channels between groups | at most 25 um | 24.5 um | `b2` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | group alone: 2.25 to 2.51 ns at ss, 0.26 ns; bank tree not built | `g5` |
-| Hold buffers | under 8% of cell area | group 1.2% | `g5` |
-| Static IR drop | 1% group and 2% top | not measured | |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261, stitched; flush simulation open | `g5` |
-| Mutants | 85% and 70% | 67% and 50%, listed in `tb/pending` | `mut1` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | group alone: 2.43 to 2.80 ns at ss, skew 0.373 ns; pad registers within 0.194 ns (plan 0.15); bank tree not built | `g5` |
+| Hold buffers | under 8% of cell area | group 1.17% | `g5` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank not measured | `g6` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261, flush simulation passes; top chains not stitched | `scan1` |
+| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `mut2` |
 
 Each run is listed in `runs/runs.csv` with its commit; `runs/*.rst` record the
 runs that decided something.
