@@ -11,3 +11,4 @@ mut1,0e4963b,iob_bank,mutants,,,,,,,"20 of 30 and 10 of 20 control caught; survi
 scan1,6ab3fb1,iob_group,scan flush,,,,,,,"8 chains of 261 return the flush pattern and a walking one; damaged copy fails on chains 0, 2 and 5"
 g6,3a2c420,iob_group,signoff timing and layout,-1.432,,0.069,,0,216052,"14 checks pass (structure, placement, grid, antenna, routing, power 13.75 mW, ir 0.016%, clocks, electrical, sdc, constrained, exceptions, corners, parasitics); slack fails"
 mut2,a103417,both,mutants,,,,,,,"bank 28 of 30 and 14 of 20 control; group 26 of 30 and 17 of 20; both pass"
+cov1,0e4963b,iob_bank,coverage,,,,,,,"lines and branches at 90% or more over all runs (signoff coverage, 3 of 3 items)"

@@ -20,7 +20,7 @@ module sky130_fd_sc_hd__mux2i_1 (
   assign next_value = !(S ? A1 : A0);
 
   // A delayed assignment per cell makes Verilator check a trigger on each of
-  // the 24,576 cells at every time step, which is far too slow. Every cell is
+  // the 12,288 cells at every time step, which is far too slow. Every cell is
   // therefore clocked on one shared grid instead: each change of step moves
   // it one stage, so it delays by exactly one grid step. The testbench drives
   // step and enable from flops, which keeps the cells out of Verilator's
