@@ -49,10 +49,16 @@ for macro_file in (macro_gds.split() if "macro_gds" in globals() else []):
     abstract.name = name + "_abstract"
     layout.read(macro_file, macro_options)
     full = layout.cell(name)
-    for instance in list(abstract.each_parent_inst()):
-        instance.inst().cell_index = full.cell_index()
+
+    # child_inst() is the placed instance itself; inst() would be a copy.
+    placed = [parent.child_inst() for parent in abstract.each_parent_inst()]
+    for instance in placed:
+        instance.cell_index = full.cell_index()
+    if abstract.parent_cells() != 0 or not placed:
+        print("Macro %s: %d instances, %d left on the abstract" % (name, len(placed), abstract.parent_cells()))
+        sys.exit(1)
     layout.delete_cell(abstract.cell_index())
-    print("Macro %s from %s" % (name, macro_file))
+    print("Macro %s from %s: %d instances" % (name, macro_file, len(placed)))
 
 # Pin shapes come on the pin datatype only. They are copied to the drawing
 # datatype, so that the metal under each pin is there for DRC and LVS.
