@@ -16,6 +16,56 @@ sdc = ["constraints/iob_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/iob_bank.shift.sdc"]
 
+# Word-aligned registers, and a transfer is taken in its setup phase
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit and word aligned, and the slave registers its response in the setup phase, so PENABLE carries nothing it needs"
+
+# Clock-domain crossings
+# The config bridge moves one access at a time between pclk and the edge
+# clock by a four-phase request and acknowledge. Address, data and the
+# response are held until the other side has seen the handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.req", "u_config_sync.ack", "u_config_sync.drain_req", "u_config_sync.drain_ack"]
+reason = "single-bit levels of the bridge's four-phase handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.g_status_sync[*].u_busy_sync.d", "u_apb_regs.g_status_sync[*].u_done_sync.d"]
+reason = "calibration busy and done levels per group, read as status only"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_write", "access_addr", "access_wdata"]
+to = ["u_core_regs.write", "u_core_regs.addr", "u_core_regs.wdata", "u_core_regs.new_ratio"]
+reason = "held on pclk from the request's rise until the acknowledge is seen, and taken on the edge clock only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata", "u_config_sync.response_error"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "held on the edge clock while the acknowledge is high, and taken on pclk only once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["edge_rst_n"]
+to = ["u_edge_reset_sync.released", "u_edge_reset_sync.u_sync.meta"]
+reason = "edge-clock reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.released", "u_apb_reset_sync.u_sync.meta"]
+reason = "APB reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_edge_reset_sync.released"]
+to = ["u_config_sync.core_ready", "u_config_sync.u_core_ready_sync.meta"]
+reason = "the core's reset state reaches pclk through a synchronizer that the core reset clears, so the APB side sees the core enter reset at once and leave it two pclk cycles late"
+
 [sim]
 models = ["tb/iob_delay_cell_model.sv"]
 
