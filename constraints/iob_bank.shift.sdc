@@ -23,8 +23,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 # defined, and passes the reset ports straight to the registers, so a 0
 # shifting through a reset synchronizer resets nothing.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is held for the whole of a shift.
+# Scan enable is held for the whole of a shift, and so are both resets,
+# released. With test mode passing the reset ports straight to the registers,
+# a reset that moved during a shift would clear the chains' contents.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {edge_rst_n presetn}]
 
 taps_at_zero
 
@@ -37,9 +40,9 @@ set_load 0.020 [get_ports {pad_o* pad_t*}]
 # drive, so they are held to this design-wide limit instead.
 set_max_transition 0.75 [current_design]
 
-# Edge and word side, with the resets, which the tester drives on its clock
+# Edge and word side, which the tester drives on its clock
 set edge_outside [at_mean_arrival edge_clk]
-set edge_inputs [get_ports -filter "direction == input" {pad_* fab_* edge_rst_n test_mode scan_en}]
+set edge_inputs [get_ports -filter "direction == input" {pad_* fab_* test_mode scan_en}]
 set edge_outputs [get_ports -filter "direction == output" {pad_* fab_* word_clk_out}]
 set_input_delay {*}$edge_outside -max 10.0 $edge_inputs
 set_input_delay {*}$edge_outside -min 0.0 $edge_inputs
@@ -48,7 +51,7 @@ set_output_delay {*}$edge_outside -min 0.0 $edge_outputs
 
 # APB side
 set apb_outside [at_mean_arrival pclk]
-set apb_inputs [get_ports -filter "direction == input" {apb_* presetn}]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
@@ -66,10 +69,6 @@ foreach outside [list $edge_outside $apb_outside] {
   set_output_delay {*}$outside -add_delay -min 0.0 $scan_outputs
 }
 
-# APB and core registers. No chain crosses between the two clocks, so the
-# functional crossings carry nothing while shifting. They are bounded by one
-# shift period, and hold is not checked.
-set_max_delay -ignore_clock_latency 50.0 -from [get_clocks pclk] -to [get_clocks edge_clk]
-set_max_delay -ignore_clock_latency 50.0 -from [get_clocks edge_clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks edge_clk]
-set_false_path -hold -from [get_clocks edge_clk] -to [get_clocks pclk]
+# APB and core registers share no chain, and with the scan enable held the
+# scan muxes cut every functional path between pclk and the edge clock, so
+# the two clocks need no exception here.
