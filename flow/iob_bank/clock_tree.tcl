@@ -7,63 +7,7 @@
 # forwarded word clock join the word tree once it is built.
 
 set block [ord::get_db_block]
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-proc box_centre {box} {
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-proc pin_centre {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  return [box_centre [$iterm getBBox]]
-}
-proc port_net {name} {
-  return [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
-}
-# A cell on the site grid of the nearest row that holds a point, in the
-# row's orientation
-proc snap_to_row {inst x y} {
-  set best {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax] - 20000} {
-      continue
-    }
-    lassign [$row getOrigin] row_x row_y
-    if {$best eq "" || abs($row_y - $y) < abs([lindex [[lindex $best 0] getOrigin] 1] - $y)} {
-      set best [list $row]
-    }
-  }
-  set row [lindex $best 0]
-  lassign [$row getOrigin] row_x row_y
-  set site [[$row getSite] getWidth]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$row_x + $site * round(double($x - $row_x) / $site)}] $row_y
-}
-
-# A buffer at a location, driving the given load pins from their net
-proc add_buffer {master name location loads} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  snap_to_row $inst [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  set input_net NULL
-  foreach pin $loads {
-    set iterm [sta::sta_to_db_pin $pin]
-    set input_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $output
-  return [get_pins $name/A]
-}
-
-proc driven_pins {net} {
-  return [get_pins -of_objects $net -filter "direction == input"]
-}
+source flow/iob_bank/clock_procs.tcl
 
 # Objects
 set edge_net [port_net edge_clk]
@@ -133,49 +77,90 @@ foreach side {west east} pair {{0 1} {2 3}} step {-1 1} {
   }
 }
 
-# Roots of the top's own trees beside the centre buffer. Each buffer's
-# output net takes the buffer's name.
+# Roots of the top's own trees beside the centre buffer
 set edge_loads {}
-foreach pin [driven_pins [get_nets trunk_centre]] {
+foreach pin [driven_pins [get_nets trunk_centre_clk]] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] ne $trunk_cell && [get_full_name $pin] ne [get_full_name $word_gate_clock]} {
     lappend edge_loads $pin
   }
 }
-add_buffer sky130_fd_sc_hd__clkbuf_4 top_edge_root [list [expr {$root_x - 10}] $strip_y] $edge_loads
+
+# Edge flops north of the groups, such as the word divider's, get a root of
+# their own in the north tier, reached by a repeater in the middle channel.
+# Built from the strip, the tree builder put their buffer beside the root,
+# some 600 um from them across a group, and their clock slew was 0.87 ns at
+# tt.
+set group_top [um [[[sta::sta_to_db_inst [get_cells [lindex $groups 0]]] getBBox] yMax]]
+set north_loads {}
+set south_loads {}
+foreach pin $edge_loads {
+  if {[lindex [pin_centre $pin] 1] > $group_top} {
+    lappend north_loads $pin
+  } else {
+    lappend south_loads $pin
+  }
+}
+add_buffer sky130_fd_sc_hd__clkbuf_4 top_edge_root [list [expr {$root_x - 10}] $strip_y] $south_loads
+set edge_roots [list top_edge_root]
+if {[llength $north_loads]} {
+  set north_x [expr {[tcl::mathop::+ {*}[lmap pin $north_loads {lindex [pin_centre $pin] 0}]] / [llength $north_loads]}]
+  set north_y [expr {$group_top + 10}]
+  add_buffer sky130_fd_sc_hd__clkbuf_4 top_edge_north [list $north_x $north_y] $north_loads
+  add_buffer $trunk_cell top_edge_channel [list $root_x [expr {($group_bottom + $group_top) / 2}]] \
+    [get_pins top_edge_north/A]
+  lappend edge_roots top_edge_north
+}
 add_buffer sky130_fd_sc_hd__clkbuf_4 top_word_root [list [expr {$root_x + 10}] $strip_y] $word_gate_clock
 puts [format "Trunk: root at x %.1f um, strip at y %.1f um, group pins at x %s um" $root_x $strip_y $pin_x]
 
 # Top trees: the top's edge flops, the word flops behind the gate, and pclk
-set tree_nets [list top_edge_root [get_full_name $word_gate_net] \
-  [get_full_name [port_net pclk]]]
+set tree_nets [list [get_full_name $word_gate_net] [get_full_name [port_net pclk]]]
+foreach root $edge_roots {
+  lappend tree_nets ${root}_clk
+}
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets
+
+# Leaf buffers to their sinks
+# The tree builder places a leaf buffer on its tree's plan, and where that
+# falls on a group or an SRAM, legalisation takes it to the nearest row. Word
+# leaves ended up to 1,000 um from their flops. Each buffer that drives
+# only sinks and stands over 100 um from their centroid is moved to it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set leaf 1
+  foreach iterm $loads {
+    if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$leaf || ![llength $loads]} {
+    continue
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) > [ord::microns_to_dbu 100]} {
+    snap_to_row $inst $centre_x $centre_y
+    incr moved
+  }
+}
+puts "Leaf buffers moved to their sinks: $moved"
 
 # Arrivals
 # A group's registers lie its own insertion behind its clock pin. Its timing
 # view gives that as the clock-tree path of edge_clk.
-proc clock_tree_path {lib} {
-  set channel [open $lib r]
-  set in_pin 0
-  set kind ""
-  set found [dict create]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-      set in_pin [expr {$pin eq "edge_clk"}]
-    } elseif {$in_pin && [regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
-    } elseif {$in_pin && $kind ne "" && [regexp {values\s*\(\s*"([0-9.]+)"} $line -> value]} {
-      if {![dict exists $found $kind]} {
-        dict set found $kind $value
-      }
-      set kind ""
-    }
-  }
-  close $channel
-  if {![dict exists $found min] || ![dict exists $found max]} {
-    error "no clock-tree path on edge_clk in $lib"
-  }
-  return [list [dict get $found min] [dict get $found max]]
-}
 lassign [clock_tree_path [lindex $macro_libs($corner) end]] group_min group_max
 if {$group_min <= 0.0 || $group_max > 6.0} {
   error "group insertion $group_min to $group_max ns is not a routed tree's"
@@ -184,41 +169,19 @@ set group_insertion [expr {($group_min + $group_max) / 2}]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc arrival {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-}
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Register clock pins below a net, through buffers and the word gate
-proc tree_sinks {net} {
-  set sinks {}
-  foreach pin [driven_pins $net] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[regexp {__(clkbuf|buf|clkdlybuf4s\d+|sdlclkp)_\d+$} $master]} {
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      lappend sinks {*}[tree_sinks [get_nets -of_objects $output]]
-    } elseif {[get_property $pin is_register_clock]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
 
 # Padding
 # The target T is the latest of three mean arrivals: the groups' registers,
-# the top's edge flops and the top's word flops. Each of the three is then
-# delayed at its root until it is within 0.12 ns of T, in clock delay cells
-# while more than 0.45 ns is missing and small buffers after that. The groups
-# are delayed on both sides of the trunk alike, ahead of the repeaters.
-set edge_sinks [tree_sinks [get_nets top_edge_root]]
-set word_sinks [tree_sinks [get_nets top_word_root]]
+# the top's edge flops and the top's word flops. The groups, the word tree
+# and each edge root are then delayed at their roots until they are within
+# 0.12 ns of T, in clock delay cells while more than 0.45 ns is missing and
+# small buffers after that. The groups are delayed on both sides of the
+# trunk alike, ahead of the repeaters.
+set edge_sinks {}
+foreach root $edge_roots {
+  lappend edge_sinks {*}[tree_sinks [get_nets ${root}_clk]]
+}
+set word_sinks [tree_sinks [get_nets top_word_root_clk]]
 proc group_arrival {} {
   global group_pins group_insertion
   return [expr {[mean_arrival $group_pins] + $group_insertion}]
@@ -233,8 +196,11 @@ puts [format "Target arrival T at %s: %.3f ns; groups' registers %.3f ns (pins %
 set pad_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
 set trim_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set tolerance 0.12
-foreach {roots measure} [list {trunk_west trunk_east} group_arrival \
-  top_edge_root [list mean_arrival $edge_sinks] top_word_root [list mean_arrival $word_sinks]] {
+set padded [list {trunk_west trunk_east} group_arrival top_word_root [list mean_arrival $word_sinks]]
+foreach root $edge_roots {
+  lappend padded $root [list mean_arrival [tree_sinks [get_nets ${root}_clk]]]
+}
+foreach {roots measure} $padded {
   set count 0
   while {$target - [{*}$measure] > $tolerance} {
     set pads {}
