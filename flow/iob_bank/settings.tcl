@@ -102,6 +102,18 @@ set eco_setup_margin_ns 0.03
 
 # Routing
 set route_setup_margin_ns 0.1
+# Leaves of the top's trees are balanced on the global route to within this
+# window of the bank's latest sink, which leaves 0.2 ns of the skew limit for
+# detailed routing and extraction.
+set clock_balance_tcl flow/iob_bank/clock_balance.tcl
+set clock_balance_window_ns 0.5
+# Nets between the south tier and the north tier cross in the channels or
+# at the die's ends, and some came out over 2 mm long and far over the slew
+# limit with one buffer. Long wires get repeaters.
+set route_max_wire_length_um 1000
+set route_second_repair 1
+# Hold at ss after balancing, which moves the top's early leaves later
+set route_hold_margin_ns 0.05
 set clock_route_layers {met3 met5}
 # The group's harder cuts on met1 and met2 left global routing with overflow
 # after 50 extra iterations here, where the channel mouths and the north

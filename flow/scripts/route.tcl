@@ -39,16 +39,24 @@ proc timing_summary {label} {
 }
 timing_summary "Global route"
 
+# Clock balancing on the global route, where the level has its own
+if {[info exists clock_balance_tcl]} {
+  source $clock_balance_tcl
+  timing_summary "Balanced"
+}
+
 # Electrical repair on the global route's parasitics
 # Slews are held 30% under the limit, because the antenna diodes and the
 # detailed router's detours still load some nets. Without the margin, 62
 # pins ended up to 0.24 ns over the limit at ss.
-repair_design -slew_margin 30 -cap_margin 20 -max_utilization $max_utilization
+set wire_limit [expr {[info exists route_max_wire_length_um] ? "-max_wire_length $route_max_wire_length_um" : ""}]
+repair_design -slew_margin 30 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
 
-# Setup repair on the same parasitics
+# Setup repair on the same parasitics, and hold where the level asks
 # Pad paths lost up to 0.08 ns between the tree's estimate and extraction,
 # so they are repaired here with a margin against the detailed router.
-repair_timing -setup -setup_margin $route_setup_margin_ns -max_utilization $max_utilization \
+set hold_repair [expr {[info exists route_hold_margin_ns] ? "-hold -hold_margin $route_hold_margin_ns" : ""}]
+repair_timing -setup -setup_margin $route_setup_margin_ns {*}$hold_repair -max_utilization $max_utilization \
   -repair_tns 100 -skip_buffer_removal
 
 # Legalisation, then global routing again from the start. Incremental
@@ -59,6 +67,18 @@ detailed_placement
 global_route -congestion_report_file $reports.congestion_repair.rpt {*}$congestion
 estimate_parasitics -global_routing
 timing_summary "After repair"
+
+# Nets that the new global route detours can break the slew and capacitance
+# limits again. They are repaired once more and the design routed again.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "After repair: $electrical slew and capacitance violations"
+if {$electrical > 0 && [info exists route_second_repair] && $route_second_repair} {
+  repair_design -slew_margin 30 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
+  detailed_placement
+  global_route -congestion_report_file $reports.congestion_repair.rpt {*}$congestion
+  estimate_parasitics -global_routing
+  timing_summary "After second repair"
+}
 
 # Antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30

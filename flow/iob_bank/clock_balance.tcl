@@ -1,0 +1,101 @@
+# iob_bank leaf balancing on the global route
+#
+# The tree builder balances the top's trees on placement estimates. Routed
+# and extracted, the word tree's leaves spread 0.8 ns at ss (run b6), more
+# than the bank's skew limit allows, and the late leaves were the ones whose
+# branches run through the channels between the groups. Here every leaf of
+# the top's edge and word trees that is early against the latest sink of the
+# bank gets clock buffers ahead of it, one at a time and measured on the
+# global route, until its earliest sink is within a window of that sink.
+
+source flow/iob_bank/clock_procs.tcl
+set block [ord::get_db_block]
+
+# Groups' registers
+set group_pins [get_pins -of_objects [get_cells -filter "ref_name == iob_group" *] -filter "lib_pin_name == edge_clk"]
+lassign [clock_tree_path [lindex $macro_libs($corner) end]] group_min group_max
+
+# Top sinks by leaf buffer
+# A leaf is a clock buffer of the tree builder that drives sinks and no
+# other buffer. Sinks driven from anywhere else are left as they are.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $eye_ram_master" *] \
+  -filter "lib_pin_name =~ clk*"]
+set top_sinks [concat [tree_sinks [get_nets top_edge_root_clk]] [tree_sinks [get_nets top_word_root_clk]] \
+  $sram_clock_pins]
+if {[[ord::get_db_block] findNet top_edge_north_clk] ne "NULL"} {
+  lappend top_sinks {*}[tree_sinks [get_nets top_edge_north_clk]]
+}
+set leaves [dict create]
+foreach pin $top_sinks {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {__clkbuf_\d+$} [get_property $cell ref_name]] || ![string match clkbuf_* [get_full_name $cell]]} {
+    continue
+  }
+  set inner 0
+  foreach load [driven_pins [get_nets -of_objects $driver]] {
+    if {[regexp {__clkbuf_\d+$} [get_property [get_cells -of_objects $load] ref_name]]} {
+      set inner 1
+    }
+  }
+  if {!$inner} {
+    dict lappend leaves [get_full_name $cell] $pin
+  }
+}
+
+proc leaf_arrivals {pins} {
+  set values [lmap pin $pins {arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc bank_latest {} {
+  global top_sinks group_pins group_max
+  set latest [tcl::mathfunc::max {*}[lmap pin $top_sinks {arrival $pin}]]
+  foreach pin $group_pins {
+    set latest [expr {max($latest, [arrival $pin] + $group_max)}]
+  }
+  return $latest
+}
+
+set latest [bank_latest]
+set floor [expr {$latest - $clock_balance_window_ns}]
+set earliest [tcl::mathfunc::min {*}[lmap pin $top_sinks {arrival $pin}]]
+puts [format "Balance: %d leaves, top sinks from %.3f ns, latest sink %.3f ns, floor %.3f ns" \
+  [dict size $leaves] $earliest $latest $floor]
+
+# Padding
+# A leaf that misses the floor by more than half a step gets one more
+# buffer ahead of its input per round, a delay cell where a whole one fits.
+set step_cell sky130_fd_sc_hd__clkbuf_2
+set step_ns 0.18
+set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set delay_ns 0.9
+set heads [dict create]
+dict for {leaf pins} $leaves {
+  dict set heads $leaf [get_pins $leaf/A]
+}
+set added 0
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  dict for {leaf pins} $leaves {
+    lassign [leaf_arrivals $pins] early late
+    set need [expr {$floor - $early}]
+    if {$need < $step_ns / 2} {
+      continue
+    }
+    set master [expr {$need >= $delay_ns ? $delay_cell : $step_cell}]
+    set location [box_centre [[$block findInst $leaf] getBBox]]
+    set name balance_${leaf}_$round
+    dict set heads $leaf [add_buffer $master $name $location [dict get $heads $leaf]]
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+  incr added $changed
+  estimate_parasitics -global_routing
+}
+
+set earliest [tcl::mathfunc::min {*}[lmap pin $top_sinks {arrival $pin}]]
+puts [format "Balance: %d buffers in %d rounds, top sinks from %.3f ns, latest sink %.3f ns" \
+  $added $round $earliest [bank_latest]]
