@@ -17,7 +17,9 @@ lassign [clock_tree_path [lindex $macro_libs($corner) end]] group_min group_max
 
 # Top sinks by leaf buffer
 # A leaf is a clock buffer of the tree builder that drives sinks and no
-# other buffer. Sinks driven from anywhere else are left as they are.
+# other buffer of the tree (its dummy loads, clkload, do not count). Each
+# sink driven from anywhere else, such as an SRAM clock pin hung on an inner
+# net, is padded by itself.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $eye_ram_master" *] \
   -filter "lib_pin_name =~ clk*"]
 set top_sinks [concat [tree_sinks [get_nets top_edge_root_clk]] [tree_sinks [get_nets top_word_root_clk]] \
@@ -26,21 +28,28 @@ if {[[ord::get_db_block] findNet top_edge_north_clk] ne "NULL"} {
   lappend top_sinks {*}[tree_sinks [get_nets top_edge_north_clk]]
 }
 set leaves [dict create]
+set heads [dict create]
+set places [dict create]
+set single 0
 foreach pin $top_sinks {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
-  if {![regexp {__clkbuf_\d+$} [get_property $cell ref_name]] || ![string match clkbuf_* [get_full_name $cell]]} {
-    continue
-  }
-  set inner 0
+  set leaf [expr {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]] && [string match clkbuf_* [get_full_name $cell]]}]
   foreach load [driven_pins [get_nets -of_objects $driver]] {
-    if {[regexp {__clkbuf_\d+$} [get_property [get_cells -of_objects $load] ref_name]]} {
-      set inner 1
+    if {[string match clkbuf_* [get_full_name [get_cells -of_objects $load]]]} {
+      set leaf 0
     }
   }
-  if {!$inner} {
-    dict lappend leaves [get_full_name $cell] $pin
+  if {$leaf} {
+    set key [get_full_name $cell]
+    dict set heads $key [get_pins $key/A]
+    dict set places $key [box_centre [[$block findInst $key] getBBox]]
+  } else {
+    set key sink[incr single]
+    dict set heads $key $pin
+    dict set places $key [pin_centre $pin]
   }
+  dict lappend leaves $key $pin
 }
 
 proc leaf_arrivals {pins} {
@@ -70,10 +79,6 @@ set step_cell sky130_fd_sc_hd__clkbuf_2
 set step_ns 0.18
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set delay_ns 0.9
-set heads [dict create]
-dict for {leaf pins} $leaves {
-  dict set heads $leaf [get_pins $leaf/A]
-}
 set added 0
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
@@ -84,9 +89,8 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     set master [expr {$need >= $delay_ns ? $delay_cell : $step_cell}]
-    set location [box_centre [[$block findInst $leaf] getBBox]]
     set name balance_${leaf}_$round
-    dict set heads $leaf [add_buffer $master $name $location [dict get $heads $leaf]]
+    dict set heads $leaf [add_buffer $master $name [dict get $places $leaf] [dict get $heads $leaf]]
     incr changed
   }
   if {!$changed} {

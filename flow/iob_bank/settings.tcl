@@ -103,10 +103,10 @@ set eco_setup_margin_ns 0.03
 # Routing
 set route_setup_margin_ns 0.1
 # Leaves of the top's trees are balanced on the global route to within this
-# window of the bank's latest sink, which leaves 0.2 ns of the skew limit for
-# detailed routing and extraction.
+# window of the bank's latest sink, which leaves 0.25 ns of the skew limit
+# for detailed routing and extraction.
 set clock_balance_tcl flow/iob_bank/clock_balance.tcl
-set clock_balance_window_ns 0.5
+set clock_balance_window_ns 0.45
 # Nets between the south tier and the north tier cross in the channels or
 # at the die's ends, and some came out over 2 mm long and far over the slew
 # limit with one buffer. Long wires get repeaters.
