@@ -5,6 +5,9 @@ source flow/checks/flat_timing_open.tcl
 set tree_clocks {edge_clk word_clk}
 set rows {}
 
+# Arrivals on parasitics that miss a driver are not a result.
+annotation_faults $session
+
 # Clock arrival at a pin's active edge, midway between early and late
 proc arrival {pin edge} {
   set clock [lindex [get_property $pin clocks] 0]

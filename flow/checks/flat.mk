@@ -87,7 +87,8 @@ clock-report: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST)
 
 # The report must fail at ss when u_group1's clock pin is driven through four
 # delay cells, with u_group1's I/O registers late against T and no other
-# group's, and must stop when the bank netlist is missing. The other groups
+# group's, must stop when the bank netlist is missing, and must fail when the
+# bank's SPEF is missing. The other groups
 # fail too, early, since T moves by a quarter of the delay.
 clock-report-selftest: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST)
 	@rm -rf $(flat_dir)/selftest_clock && mkdir -p $(flat_dir)/selftest_clock
@@ -106,3 +107,11 @@ clock-report-selftest: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST)
 	  $(flat_dir)/selftest_missing/missing.v,$(FLAT_BANK_SPEF_DIR)/6_final.slow.spef,$(call flat_spefs,slow)) ) \
 	  > /dev/null; then echo "clock report ran without a bank netlist"; exit 1; fi
 	@echo "clock report stops without a bank netlist, as it must"
+	@rm -rf $(flat_dir)/selftest_spef && mkdir -p $(flat_dir)/selftest_spef
+	@$(call flat_session,flow/checks/clock_report.tcl,$(flat_dir)/selftest_spef,func,slow,$(FLAT_BANK_NETLIST), \
+	  $(flat_dir)/selftest_spef/missing.spef,$(call flat_spefs,slow))
+	$(call clock_table,$(flat_dir)/selftest_spef,slow,$(flat_dir)/selftest_spef/clock_report.txt, \
+	  $(FLAT_BANK_NETLIST)) > $(flat_dir)/selftest_spef.log || true
+	@grep -q "^CLOCK FAIL" $(flat_dir)/selftest_spef.log
+	@grep -q "drivers .* in top$$" $(flat_dir)/selftest_spef.log
+	@echo "clock report fails without the bank's parasitics, as it must"

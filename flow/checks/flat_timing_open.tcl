@@ -71,3 +71,54 @@ foreach {instance spef} $spef_files {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Parasitic annotation
+# Every driver with loads must be annotated in full. Each one that is not
+# adds a fault, by owner, and the report goes to SESSION.annotation.txt.
+# Drivers without loads, such as the tree's dummy loads and unused inputs,
+# need none.
+proc has_loads {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set loads 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && [$other is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return $loads
+}
+
+proc annotation_faults {session} {
+  global faults
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set annotation_report [open $session.annotation.txt w]
+  puts $annotation_report $annotation
+  close $annotation_report
+  set missing [dict create]
+  set kind ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+      set kind [expr {$partly eq "" ? "unannotated" : "partly annotated"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$kind eq "" || $name eq ""} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && ![has_loads $pin]} {
+      continue
+    }
+    set owner [expr {[regexp {^(u_group\d+)/} $name -> group] ? $group : "top"}]
+    dict incr missing [list $kind $owner]
+  }
+  set unannotated 0
+  dict for {key count} $missing {
+    lassign $key kind owner
+    lappend faults "$count drivers $kind in $owner"
+    incr unannotated $count
+  }
+  return $unannotated
+}
