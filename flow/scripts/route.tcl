@@ -39,9 +39,14 @@ proc timing_summary {label} {
 }
 timing_summary "Global route"
 
-# Clock balancing on the global route, where the level has its own
+# Clock balancing on the global route, where the level has its own. The
+# new buffers leave the global route out of date, which stops the repairs
+# below (EST-0104), so the design is legalised and routed again.
 if {[info exists clock_balance_tcl]} {
   source $clock_balance_tcl
+  detailed_placement
+  global_route -congestion_report_file $reports.congestion_balance.rpt {*}$congestion
+  estimate_parasitics -global_routing
   timing_summary "Balanced"
 }
 
