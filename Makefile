@@ -139,12 +139,17 @@ $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/4_scan.odb $$($(1)_dir)/.stamps/cts
 
 $$($(1)_dir)/.stamps/route: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/route.tcl flow/scripts/report.tcl \
-	  $$(wildcard flow/$(2)/clock_procs.tcl flow/$(2)/clock_balance.tcl) \
+	  $$(if $$($(1)_balance),flow/scripts/balance.tcl flow/$(2)/clock_procs.tcl flow/$(2)/clock_balance.tcl) \
 	  $$($(1)_sdc) constraints/common.tcl, \
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); $$(openroad_version);)
 
+# A level with clock balancing is balanced on a global route first, in a
+# session of its own.
 $$($(1)_dir)/5_route.odb: $$($(1)_dir)/4_cts.odb $$($(1)_dir)/.stamps/route
-	$$(call run_stage,5_route,$$($(1)_session) CORNER=slow $$(OPENROAD) -no_init -exit flow/scripts/route.tcl)
+	$$(if $$($(1)_balance),$$(call run_stage,4_balance,$$($(1)_session) CORNER=slow \
+	  $$(OPENROAD) -no_init -exit flow/scripts/balance.tcl))
+	$$(call run_stage,5_route,$$($(1)_session) CORNER=slow SOURCE_STAGE=$$(if $$($(1)_balance),4_balance,4_cts) \
+	  $$(OPENROAD) -no_init -exit flow/scripts/route.tcl)
 	$$(call level_reports,$(1),5_route)
 
 # Timing ECO on the routed database, on extracted parasitics
@@ -225,6 +230,7 @@ bank_json := design.json
 bank_floorplan_inputs = $(group_views_dir)/iob_group.lef
 bank_place_inputs = $(filter %.lib,$(group_views))
 bank_sdc = constraints/iob_bank.func.sdc
+bank_balance := 1
 bank_macro_gds = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
   $(group_dir)/6_final.gds
 $(eval $(call level_rules,bank,iob_bank))

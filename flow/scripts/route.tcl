@@ -1,7 +1,7 @@
 # Routing: global route, electrical repair, antennas, detailed route
 
 source flow/scripts/open_corner.tcl
-read_db $out_dir/4_cts.odb
+read_db $out_dir/$::env(SOURCE_STAGE).odb
 source $rc_tcl
 estimate_parasitics -placement
 
@@ -38,17 +38,6 @@ proc timing_summary {label} {
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 timing_summary "Global route"
-
-# Clock balancing on the global route, where the level has its own. The
-# new buffers leave the global route out of date, which stops the repairs
-# below (EST-0104), so the design is legalised and routed again.
-if {[info exists clock_balance_tcl]} {
-  source $clock_balance_tcl
-  detailed_placement
-  global_route -congestion_report_file $reports.congestion_balance.rpt {*}$congestion
-  estimate_parasitics -global_routing
-  timing_summary "Balanced"
-}
 
 # Electrical repair on the global route's parasitics
 # Slews are held 30% under the limit, because the antenna diodes and the
