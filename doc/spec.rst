@@ -614,6 +614,22 @@ both sides of the trunk alike, with clock delay cells until each is within
 0.12 ns of ``T``. A delay cell that would overshoot by more gives way to a
 ``clkbuf_2``.
 
+The top's edge flops north of the groups (the word divider and its
+neighbours) have a root of their own in the north tier, fed by a repeater in
+the middle channel. Left to the tree builder from the strip, their leaf
+buffer was legalised into the strip, 560 um from them across a group, and
+their clock slew was 0.87 ns at tt against a 0.15 ns limit.
+
+The tree builder balances the top's trees on placement estimates, which know
+nothing of the groups in the way, and the word tree's leaves spread 0.8 ns at
+ss once routed and extracted. The route stage therefore balances the top's
+leaves again on the first global route (``flow/iob_bank/clock_balance.tcl``).
+Every leaf buffer, and every sink hung on an inner net such as an SRAM clock
+pin, whose earliest sink is more than 0.09 ns ahead of a floor 0.45 ns below
+the bank's latest sink gets a ``clkbuf_2`` (0.18 ns at ss) ahead of it per
+round, or a clock delay cell (0.9 ns) where a whole one fits. The 0.25 ns
+left under the 0.7 ns limit is for detailed routing and extraction.
+
 SRAM clock pins are taken off the word tree before clock tree synthesis and
 connected afterwards to a word-tree buffer chosen so that the pin arrives
 within the window. Of the four nearest word-tree nets, the one that brings the
