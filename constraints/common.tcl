@@ -51,3 +51,26 @@ proc taps_at_zero {} {
   # Forward stages beyond tap 0 are stopped at tap 0.
   set_case_analysis 1 $stop_pins
 }
+
+# Clock of the registers behind a scan port: those its input reaches, or
+# those its output comes from
+proc scan_port_clock {port} {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  set found {}
+  foreach pin $pins {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+      foreach clock [get_property $other clocks] {
+        lappend found [get_full_name $clock]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} {
+    error "scan_port_clock: [get_full_name $port] reaches registers of clocks {$found}"
+  }
+  return $found
+}

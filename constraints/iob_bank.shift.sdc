@@ -58,17 +58,23 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Scan chains hold the registers of one clock each, so every scan port is
-# timed against both.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-foreach outside [list $edge_outside $apb_outside] {
-  set_input_delay {*}$outside -add_delay -max 10.0 $scan_inputs
-  set_input_delay {*}$outside -add_delay -min 0.0 $scan_inputs
-  set_output_delay {*}$outside -add_delay -max 10.0 $scan_outputs
-  set_output_delay {*}$outside -add_delay -min 0.0 $scan_outputs
+# Each scan port is timed against the clock of its own chain. Timed against
+# both, the pclk chain's ports missed hold by 2 ns against the edge clock's
+# later arrival, and the edge chains' ports against pclk's earlier one.
+foreach port [get_ports {scan_in* scan_out*}] {
+  set outside [expr {[scan_port_clock $port] eq "pclk" ? $apb_outside : $edge_outside}]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$outside -max 10.0 $port
+    set_input_delay {*}$outside -min 0.0 $port
+  } else {
+    set_output_delay {*}$outside -max 10.0 $port
+    set_output_delay {*}$outside -min 0.0 $port
+  }
 }
 
-# APB and core registers share no chain, and with the scan enable held the
-# scan muxes cut every functional path between pclk and the edge clock, so
-# the two clocks need no exception here.
+# APB and core registers share no chain, and with the scan enable held no
+# register takes its functional input, so nothing is captured across pclk
+# and the edge clock during a shift. The scan flops still carry timing checks
+# on D, which are not conditioned on the enable, so the two shift clocks are
+# declared unrelated.
+set_clock_groups -asynchronous -group [get_clocks pclk] -group [get_clocks edge_clk]

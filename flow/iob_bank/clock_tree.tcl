@@ -101,8 +101,34 @@ foreach pin $edge_loads {
     lappend south_loads $pin
   }
 }
-add_buffer sky130_fd_sc_hd__clkbuf_4 top_edge_root [list [expr {$root_x - 10}] $strip_y] $south_loads
+add_buffer $trunk_cell top_edge_root [list [expr {$root_x - 10}] $strip_y] $south_loads
 set edge_roots [list top_edge_root]
+
+# The other edge flops lie far apart along the strip and below it, too few
+# for a tree. Each group of them within 150 um gets a buffer of its own
+# beside it, so that no leaf wire spans the strip. One leaf of the tree
+# builder reached flops 900 um apart, with a clock slew of 0.22 ns at tt.
+set clusters {}
+foreach pin $south_loads {
+  lassign [pin_centre $pin] x y
+  set joined 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [lindex $clusters $index] first_x first_y members
+    if {abs($first_x - $x) + abs($first_y - $y) < 150} {
+      lset clusters $index [list $first_x $first_y [concat $members [list $pin]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend clusters [list $x $y [list $pin]]
+  }
+}
+foreach cluster $clusters index [lsearch -all $clusters *] {
+  lassign $cluster first_x first_y members
+  add_buffer sky130_fd_sc_hd__clkbuf_8 top_edge_south$index [list $first_x $first_y] $members
+}
+puts "Edge flops in the south: [llength $south_loads] in [llength $clusters] groups"
 if {[llength $north_loads]} {
   set north_x [expr {[tcl::mathop::+ {*}[lmap pin $north_loads {lindex [pin_centre $pin] 0}]] / [llength $north_loads]}]
   set north_y [expr {$group_top + 10}]
@@ -116,8 +142,8 @@ puts [format "Trunk: root at x %.1f um, strip at y %.1f um, group pins at x %s u
 
 # Top trees: the top's edge flops, the word flops behind the gate, and pclk
 set tree_nets [list [get_full_name $word_gate_net] [get_full_name [port_net pclk]]]
-foreach root $edge_roots {
-  lappend tree_nets ${root}_clk
+if {[llength $north_loads]} {
+  lappend tree_nets top_edge_north_clk
 }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets
 
