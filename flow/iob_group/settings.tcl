@@ -36,8 +36,10 @@ set route_adjustment 0.3
 set hold_margin_ns 0.1
 
 # ECO
-# The timing ECO on the routed database repairs to this setup margin.
+# The timing ECO on the routed database repairs to these margins, setup at
+# ss and hold at ff.
 set eco_setup_margin_ns 0.03
+set eco_hold_margin_ns 0.02
 
 # Routing
 set route_setup_margin_ns 0.1
