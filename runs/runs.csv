@@ -21,3 +21,6 @@ b5,f1cd532,iob_bank,global route and repair,0.097,0.000,-0.737,31,,,"groups' reg
 cov2,f1cd532,iob_bank,coverage,,,,,,,"lines 99.3% and branches 96.4% over all bench runs"
 chk1,f1cd532,both,own checks,,,,,,,"delay-line STA and gate-level runs, four-state reset, layout targets, scan flush of group and top chains pass on g7 and the placed bank; self-tests fail as they must"
 b6,cb2b810,iob_bank,routed GDS,-0.287,-4.181,-0.194,0,0,,"layer cut 0.15: no global-route overflow; 0 router violations, 8 antenna nets left after three repair rounds; groups by their timing views; word flops 3.50 to 4.46 ns at ss; ECO, sign-off run, flat timing and clock report not run"
+b6s,cb2b810,iob_bank,signoff whole run,-0.046,,-0.147,,0,,"on b6 with the trunk nets renamed and the GDS streamed again with its macros: 22 checks pass (lvs, drc, ir, power, routing, bench, gatesim, rtl among them); fail structure (3 unread APB inputs), crossings (126 unlisted), antenna (8 nets), electrical (451 slew pins at ss), clocks (slew 0.875 ns at 15 edge flops at tt), slack, exceptions (4 shift-mode); b6 clock report void (trunk unannotated)"
+b7,3b2343e,iob_bank,routed GDS,0.043,0.000,0.255,0,0,,"leaves balanced on the global route (66 buffers, top sinks from 4.069 to 4.317 ns); repeaters on wires over 1,000 um; 0 router violations, 5 antenna nets; flow report at ss; ECO found nothing"
+b7s,3b2343e,iob_bank,signoff whole run,0.043,,-2.839,,617,223860,"23 checks pass; fail routing and drc (599 met3 min-area from the ECO writing after extraction), antenna (5), electrical (171 slew pins), clocks (0.222 ns at 2 south edge flops, tt), slack (ff hold -0.007; shift hold -2.84 from scan ports timed against both clocks); clock report skew 0.701 ns at ss"

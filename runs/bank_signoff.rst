@@ -1,0 +1,186 @@
+Bank sign-off, first whole run
+==============================
+
+Run ``b6s`` in ``runs/runs.csv``. ``signoff run signoff/iob_bank.toml`` was
+run whole on the routed bank of run ``b6`` (commit cb2b810), in both modes at
+ss, tt and ff. It stopped at once and then, with two faults of the flow
+mended on a scratch copy, ran every check. The findings below were fixed in
+the flow and the bank was rebuilt from the clock tree (run ``b7``).
+
+Netlist names
+-------------
+
+The first attempt failed every check that reads the netlist::
+
+    ERROR rtl  error run: yosys exited with 1: .../layout/final.v:37585: ERROR: Cannot add
+    cell `\branch_0' because a signal with the same name was already created
+
+The bank's trunk script named each buffer's output net after the buffer.
+Verilog keeps nets and instances in one name space, and so does SPEF's name
+map: our own extraction had written the trunk's nets with pins of the
+buffers of the same name (``STA-1652 pin trunk_centre:53 not found``), and
+the timing that read it saw the trunk with no wire. Run ``b6``'s flat timing
+named these drivers as partly annotated and failed, but its clock report did
+not check annotation and gave the group clock pins 1.29 ns at ss, where the
+sign-off extraction gives 2.41 ns. The clock report of run ``b6`` was
+therefore wrong and has been withdrawn, and the report now fails
+on any driver with missing parasitics, as flat timing does. The nets now
+take the buffer's name with ``_clk`` appended. The check run recorded here
+used a copy of the database with those 20 nets renamed.
+
+GDS without its macros
+----------------------
+
+With the netlist readable, LVS stopped at its first item::
+
+    FAIL lvs  fail gds/cells: 8 cells differ between the GDS and the database:
+    u_eye_ram0.g_macro.u_sram (sky130_sram_1kbyte_1rw1r_32x256_8) is not at (446.43, 236.75) in the GDS ...
+
+The stream-out had swapped each macro's abstract for its own layout on a
+copy of the instance list, so the abstracts' instances were deleted with the
+abstracts and the bank's GDS held neither the SRAMs nor the groups. The
+stream-out now moves the instances themselves and stops if any is left on an
+abstract. With the GDS written again, LVS (11 items) and DRC passed, with the
+groups and SRAMs as black boxes checked on their own.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run ``b6``
+     - Cause and fix
+   * - lock, size, design, equiv, rtl, placement, grid, parasitics, corners,
+       routing, power, lvs, bench, macros, drc, ir, constrained, coverage,
+       sdc, gatesim
+     - pass
+     -
+   * - structure
+     - ``apb_paddr[1:0]`` and ``apb_penable`` unread
+     - by design (word-aligned registers, response taken in the setup phase);
+       listed under ``[[allow]]`` with the reason
+   * - crossings
+     - 126 crossings with no entry
+     - the bank's ``[[crossing]]`` entries were missing; the handshake
+       synchronizers, the held data of the config bridge and the three reset
+       synchronizers are now listed, and the check passes on ``b6``
+   * - exceptions
+     - four shift-mode exceptions match no path, one without a reason
+     - with the scan enable held, no functional path joins ``pclk`` and the
+       edge clock; removed
+   * - slack
+     - setup -0.046 ns (``pad_o[24]``); hold -0.082 ns ss, -0.147 ns ff
+       (``word_divider.count[3]/SCD``); shift removal -1.166 ns at
+       ``edge_rst_n``; shift output hold -0.012 ns at ``word_clk_out``
+     - removal: the shift SDC timed the resets as data, while the tester
+       holds them released through a shift; they are now held by case
+       analysis. Hold: the divider's flops were clocked 0.45 ns after the
+       early word leaves (below)
+   * - electrical
+     - 451 pins over the 0.75 ns slew limit at ss, worst 2.589 ns; one SRAM
+       output 29.71 fF over 27.56 fF
+     - nets between the south and north tiers routed around the groups, up
+       to 0.53 pF and 4 kOhm for a 600 um distance, and the word divider's
+       leaf buffer stood 560 um from its flops across a group
+   * - clocks
+     - clock slew 0.875 ns at tt (limit 0.15 ns) at 15 edge flops
+     - the same leaf buffer; the north edge flops now get a root of their
+       own beside them, fed up the middle channel
+   * - antenna
+     - 8 nets over the ratio
+     - long nets; repeaters on wires over 1,000 um at global route
+
+The word clock's leaves spread from 4.18 to 4.98 ns at ss on the sign-off
+extraction (placement estimate 4.38 to 4.94 ns, correlation 0.80). The early
+leaves are now padded on the global route's parasitics, so that every top
+sink is within 0.45 ns of the latest sink of the bank (run ``b7``).
+
+Run b7: leaves balanced on the global route
+-------------------------------------------
+
+Run ``b7`` rebuilt the bank from the clock tree with the fixes above. The
+balancing session read the first global route and padded 66 leaves::
+
+    Balance: 270 leaves, top sinks from 4.069 ns, latest sink 4.849 ns, floor 4.399 ns
+    Balance: 66 buffers in 1 rounds, top sinks from 4.317 ns, latest sink 4.863 ns
+
+The first attempt ran the balancing inside the routing session, and every
+repair after it stopped with ``EST-0104 inconsistent parasitics state``: the
+estimator keeps nets changed through the database as pending, and a global
+route does not clear them. The balancing now writes its own database
+(``4_balance.odb``), which the routing session reads. Repeaters on wires
+over 1,000 um at global route cut the nets over the antenna ratio after the
+first detailed route from 112 to 96, and to 5 after three diode rounds.
+
+Routed and extracted, setup was +0.043 ns and hold +0.255 ns at ss in the
+flow's own report, and the ECO found nothing to change. The whole sign-off
+run passed 23 checks. What it failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run ``b7``
+     - Cause and fix
+   * - routing, drc
+     - 599 met3 minimum-area errors, 9 narrow metal shapes
+     - the ECO wrote its database after extraction, which drops the router's
+       patches; an ECO with nothing to change now copies its input
+   * - slack
+     - func hold -0.007 ns at ff, one scan-data pin; shift hold -2.84 ns
+       at 54 endpoints; shift output hold -2.02 ns at ``scan_out[41]``
+     - the shift SDC timed each scan port against both clocks, and the
+       pclk chain's ports missed against the edge clock's later arrival;
+       each port is now timed against its own chain's clock. With the
+       shift-mode exceptions removed, the scan flops' D checks across
+       ``pclk`` and the edge clock failed by 2.7 ns; the two shift clocks
+       are now declared unrelated. The ff hold miss is left to the ECO, which
+       now repairs hold on the fast corner's extraction.
+   * - electrical
+     - 171 pins over the slew limit at ss, one driver at 578 fF
+     - a net from the strip to the north tier routed 2.9 mm around the
+       groups after the last global route; the ECO now repairs slew and
+       capacitance on the extraction
+   * - clocks
+     - clock slew 0.222 ns at tt at two south edge flops (limit 0.15 ns)
+     - one leaf of the tree builder reached four flops 900 um apart; each
+       group of south edge flops within 150 um now has a buffer of its own
+   * - antenna
+     - 5 nets over the ratio
+     - open
+
+The clock report on ``b7``, now with every driver annotated::
+
+    corner    sinks   earliest     latest       skew
+    ss        11436      4.284      4.985      0.701
+    ff        11436      1.605      1.867      0.262
+    FAIL ss: skew 0.701 ns across the bank, limit 0.7 ns
+
+The groups' I/O registers were within 0.110 ns of ``T`` at ss and 0.035 ns
+at ff, and ``word_clk_out`` 0.125 and 0.039 ns from the fabric port
+registers' mean. The latest sink is a word leaf beside the middle channel at
+4.985 ns, 0.14 ns later than the balancing read it on the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - Run ``b6``
+     - Run ``b7``
+   * - top word flops, clock arrival (sign-off extraction for ``b6``)
+     - 4.18 to 4.98 ns
+     - 4.28 to 4.99 ns
+   * - skew across the bank
+     - 0.80 ns
+     - 0.701 ns
+   * - sign-off setup and hold WNS, func
+     - -0.046 and -0.147 ns
+     - +0.043 and -0.007 ns
+   * - slew violations at ss
+     - 451
+     - 171
+   * - nets over the antenna ratio
+     - 8
+     - 5
