@@ -61,6 +61,8 @@ if {$corner eq "slow" && [file exists $out_dir/$source_stage.changed]} {
 
 # Repair
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set routed_setup [sta::worst_slack -max]
+set routed_hold [sta::worst_slack -min]
 global_route -start_incremental
 if {$corner eq "fast"} {
   if {[sta::worst_slack -min] < 0.0} {
@@ -86,6 +88,12 @@ foreach inst [$block getInsts] {
 }
 puts "ECO at $corner: [llength $changed] cells new or resized: $changed"
 
+# A repair that gains nothing is not worth a new detailed route.
+set gained [expr {$electrical > 0 || [sta::worst_slack -max] >= $routed_setup + 0.005 \
+  || ($routed_hold < 0.0 && [sta::worst_slack -min] > $routed_hold)}]
+if {!$gained} {
+  set changed {}
+}
 if {![llength $changed] && ![llength $earlier_changes]} {
   puts "ECO at $corner: nothing to change, so the database is passed on as it is"
   file copy -force $out_dir/$source_stage.odb $out_dir/$stage.odb
