@@ -123,10 +123,16 @@ dict for {domain count} $domain_chains {
       [serpentine $west increasing] [serpentine $east decreasing]]
 
     # The last flop drives scan_out, so it must be no synchronizer's first
-    # stage. Such a flop trades places with the one before it.
+    # stage. The last flop that is none moves to the end. Swapping with the
+    # one before was not enough where two such stages were neighbours.
     set sync_stage {u_\w*sync\w*\.meta}
-    if {[regexp $sync_stage [[lindex $order end 0] getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![regexp $sync_stage [[lindex $order $index 0] getName]]} {
+        break
+      }
+    }
+    if {$index >= 0 && $index < [llength $order] - 1} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
     set tail [[lindex $order end 0] getName]
     if {[regexp $sync_stage $tail]} {
