@@ -142,6 +142,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports.congestion.rpt
+
+# Diodes on the new global route, as in the route stage. Without them the
+# bank's ECO route of run b8 left 409 nets over the antenna ratio, and the
+# first diode round cost a detailed route with 20,000 violations to mend.
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
 detailed_route -output_drc $reports.drc.rpt -verbose 1
 
 set rounds 0
