@@ -75,6 +75,9 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # APB and core registers share no chain, and with the scan enable held no
 # register takes its functional input, so nothing is captured across pclk
 # and the edge clock during a shift. The scan flops still carry timing checks
-# on D, which are not conditioned on the enable, so the two shift clocks are
-# declared unrelated.
-set_clock_groups -asynchronous -group [get_clocks pclk] -group [get_clocks edge_clk]
+# on D, which are not conditioned on the enable, so the crossings are
+# bounded by one shift period, and their hold is not checked.
+set_max_delay -ignore_clock_latency 50.0 -from [get_clocks pclk] -to [get_clocks edge_clk]
+set_max_delay -ignore_clock_latency 50.0 -from [get_clocks edge_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks edge_clk]
+set_false_path -hold -from [get_clocks edge_clk] -to [get_clocks pclk]
