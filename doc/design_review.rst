@@ -47,9 +47,9 @@ the word open.
        of one arrival.
      - Flat timing across both levels at ss and ff on every pad port, and the
        clock report for the I/O registers: on the routed bank the I/O
-       registers of all four groups lie within 0.141 ns of ``T`` at ss and
-       0.060 ns at ff, and flat pad timing misses by 0.278 ns of setup at ss
-       (run ``b6``, listed in ``signoff/pending``)
+       registers of all four groups lie within 0.062 ns of ``T`` at ss and
+       0.037 ns at ff, and flat pad timing misses by 0.003 ns of setup at ss
+       (run ``b8``, listed in ``signoff/pending``)
    * - R3
      - At DDR ratio 4 a transmit word taken at W1 by the fabric register, W2
        by the group and W3 by the serializer's word register loads one edge
@@ -155,7 +155,8 @@ the word open.
      - low
      - Corrected, and derived from the clock edges in the specification.
      - ``make check-sram-read``: setup of every read path of the four SRAMs
-       at ss, an estimate on the typical-only view derated by 10%
+       at ss, an estimate on the typical-only view derated by 10%; +7.51 ns
+       at worst on the routed bank (run ``chk8``)
    * - S1
      - ``pad_t`` bypasses the transmit delay line. At transmit tap 40 (about
        20 ns at ss, 3.6 DDR bits) the driver turns off before the last bits
@@ -204,9 +205,9 @@ the word open.
      - The specification places its edge at the port within 0.3 ns of the
        fabric port registers' mean arrival at ss and ff. The check is still
        open.
-     - The ``word_clk_out`` entry of the clock report: 0.139 ns from the
-       fabric port registers' mean at ss and 0.041 ns at ff on the routed
-       bank (run ``b6``)
+     - The ``word_clk_out`` entry of the clock report: 0.111 ns from the
+       fabric port registers' mean at ss and 0.029 ns at ff on the routed
+       bank (run ``b8``)
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.

@@ -106,8 +106,9 @@ is followed by a whole detailed route of 10 to 13 minutes on the bank::
 
 After three rounds 8 nets remain over the ratio (``ANT-0002``), with no
 router violations. ``make bank-final`` then wrote the database, the netlist,
-both corners' SPEF and the GDS with the SRAMs' and the routed group's layouts
-merged. The timing ECO on the routed database was not run on the bank, and
+both corners' SPEF and a GDS that was meant to hold the SRAMs' and the routed
+group's layouts; the sign-off run later found the macros missing from it
+(``runs/bank_signoff.rst``). The timing ECO on the routed database was not run on the bank, and
 its whole sign-off run, flat timing and the clock report are still to come.
 
 .. list-table::

@@ -151,7 +151,7 @@ run passed 23 checks. What it failed:
      - 5 nets over the ratio
      - open
 
-The clock report on ``b7``, now with every driver annotated::
+The clock report on ``b7``, now with every driver annotated (not kept; run ``b8``'s is ``runs/clock_report_b8.txt``)::
 
     corner    sinks   earliest     latest       skew
     ss        11436      4.284      4.985      0.701
@@ -184,3 +184,32 @@ registers' mean. The latest sink is a word leaf beside the middle channel at
    * - nets over the antenna ratio
      - 8
      - 5
+
+Run b8: south edge buffers, scan ports by chain, ECO in two sessions
+--------------------------------------------------------------------
+
+Run ``b8`` rebuilt the bank from the clock tree with the fixes of ``b7``'s
+list. The tree builder's word tree came out 0.19 ns earlier than in ``b7``
+(``T`` 4.482 ns against 4.673 ns), and the balancing padded 45 leaves::
+
+    Balance: 272 leaves, top sinks from 3.890 ns, latest sink 4.607 ns, floor 4.157 ns
+    Balance: 45 buffers in 1 rounds, top sinks from 4.069 ns, latest sink 4.621 ns
+
+Routed and extracted, the latest word sink arrived at 4.842 ns, 0.235 ns
+after the global route's figure, and the clock report gives 0.752 ns of skew
+at ss, against 0.701 ns in ``b7``. The balancing floor sits 0.45 ns under
+the latest sink on the global route, and that sink moves later by more than
+the 0.25 ns left for detailed routing.
+
+The flow's own report read setup -0.068 ns at one endpoint and hold
++0.301 ns at ss. The ECO's fast session found hold at +0.006 ns at ff and
+nothing to repair. Its slow session mended 239 of 253 slew violations and
+brought setup to +0.046 ns with 55 new or resized cells, and then routed the
+whole bank again. That route needed three diode rounds (409, 62 and 20 nets
+over the ratio, 13 left), because the ECO's global route had no antenna
+repair ahead of the detailed route, as the route stage has; it now has one.
+The session was then lost at its end: the script was edited while it ran,
+and the interpreter, which reads a script as it goes, stopped on a line of
+the new text before writing the database. The sign-off run of ``b8`` is
+therefore on the routed database without the ECO (``5_eco.odb`` copied from
+``5_route.odb``), and the ECO was started again on a copy.

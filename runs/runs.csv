@@ -24,3 +24,8 @@ b6,cb2b810,iob_bank,routed GDS,-0.287,-4.181,-0.194,0,0,,"layer cut 0.15: no glo
 b6s,cb2b810,iob_bank,signoff whole run,-0.046,,-0.147,,0,,"on b6 with the trunk nets renamed and the GDS streamed again with its macros: 22 checks pass (lvs, drc, ir, power, routing, bench, gatesim, rtl among them); fail structure (3 unread APB inputs), crossings (126 unlisted), antenna (8 nets), electrical (451 slew pins at ss), clocks (slew 0.875 ns at 15 edge flops at tt), slack, exceptions (4 shift-mode); b6 clock report void (trunk unannotated)"
 b7,3b2343e,iob_bank,routed GDS,0.043,0.000,0.255,0,0,,"leaves balanced on the global route (66 buffers, top sinks from 4.069 to 4.317 ns); repeaters on wires over 1,000 um; 0 router violations, 5 antenna nets; flow report at ss; ECO found nothing"
 b7s,3b2343e,iob_bank,signoff whole run,0.043,,-2.839,,617,223860,"23 checks pass; fail routing and drc (599 met3 min-area from the ECO writing after extraction), antenna (5), electrical (171 slew pins), clocks (0.222 ns at 2 south edge flops, tt), slack (ff hold -0.007; shift hold -2.84 from scan ports timed against both clocks); clock report skew 0.701 ns at ss"
+r1,3b2343e,both,make signoff from a clean clone,-0.038,,0.035,,,216630,"THREADS=4: group rebuilt to GDS and signed off whole: FAIL (setup -0.038 ns at pad_o[1], 3 endpoints; 5 pins at 0.796 ns slew), 24 checks pass; bank stopped in scan (chain ending on two neighbouring synchronizer stages, fixed in the next commits); own checks on the group pass; bank checks fail for want of a bank"
+b8,1028c27,iob_bank,routed GDS,-0.068,-0.068,0.301,0,0,223167,"south edge flops on buffers of their own, 45 leaves balanced; routed: 0 router violations, 6 antenna nets; flow report at ss; word sinks 4.091 to 4.842 ns, skew 0.752 ns; ECO (commit 8a0ccd5) mended 239 of 253 slew pins and setup to +0.046 ns, then was lost unwritten; final database without it"
+b8s,de9f7a4,iob_bank,signoff whole run,-0.068,,-0.026,,0,223167,"25 checks pass (lvs, drc, ir 0.039%, power 87 mW, routing, clocks, crossings, bench, mutants); fail antenna (6 nets), electrical (253 slew pins at ss), slack (pad_o[7] setup -0.068; shift word_clk_out hold -0.026 at ff), constrained (shift crossings unbounded, mended in the next commit); levels open"
+flat8,de9f7a4,iob_bank,flat timing and clock report,-0.003,-0.003,-0.094,,,,"flat, every driver annotated: func ss setup -0.003 (pad), func hold +0.301 ss and 0.000 ff, shift hold -0.094 ss and -0.088 ff; clock report: skew 0.752 ns ss (fail), 0.278 ff, I/O registers within 0.062 ns of T"
+chk8,de9f7a4,iob_bank,own layout checks,,,,,,,"routed bank b8: SRAM read setup +7.51 ns at worst (estimate); hold buffers 2.25% of the bank, 1.18% of the group; channels 24.52 um; group utilization 49.1% placed"
