@@ -53,8 +53,12 @@ proc taps_at_zero {} {
 }
 
 # Clock of the registers behind a scan port: those its input reaches, or
-# those its output comes from
+# those its output comes from. A port that reaches none, as before the
+# chains are stitched, gives an empty name.
 proc scan_port_clock {port} {
+  if {![llength [get_nets -quiet [get_full_name $port]]]} {
+    return ""
+  }
   if {[get_property $port direction] eq "input"} {
     set pins [get_fanout -from $port -endpoints_only -flat]
   } else {
@@ -69,7 +73,7 @@ proc scan_port_clock {port} {
     }
   }
   set found [lsort -unique $found]
-  if {[llength $found] != 1} {
+  if {[llength $found] > 1} {
     error "scan_port_clock: [get_full_name $port] reaches registers of clocks {$found}"
   }
   return $found

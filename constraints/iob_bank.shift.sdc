@@ -58,9 +58,10 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Each scan port is timed against the clock of its own chain. Timed against
-# both, the pclk chain's ports missed hold by 2 ns against the edge clock's
-# later arrival, and the edge chains' ports against pclk's earlier one.
+# Each scan port is timed against the clock of its own chain, and a port not
+# yet stitched to a chain against the edge clock. Timed against both, the
+# pclk chain's ports missed hold by 2 ns against the edge clock's later
+# arrival, and the edge chains' ports against pclk's earlier one.
 foreach port [get_ports {scan_in* scan_out*}] {
   set outside [expr {[scan_port_clock $port] eq "pclk" ? $apb_outside : $edge_outside}]
   if {[get_property $port direction] eq "input"} {
