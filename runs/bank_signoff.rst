@@ -213,3 +213,45 @@ and the interpreter, which reads a script as it goes, stopped on a line of
 the new text before writing the database. The sign-off run of ``b8`` is
 therefore on the routed database without the ECO (``5_eco.odb`` copied from
 ``5_route.odb``), and the ECO was started again on a copy.
+
+Run b9: the ECO run again
+-------------------------
+
+The ECO's slow session was run again on a copy of ``b8``'s databases, with
+the antenna repair on its global route. It changed the same 55 cells and
+routed the bank again, with three diode rounds (69, 18 and 4 nets over the
+ratio), and ``make bank-final`` wrote run ``b9`` from it. Its sign-off run
+(``b9s``) against ``b8s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``b8s``
+     - Run ``b9s``
+   * - setup WNS, func at ss
+     - -0.068 ns (``pad_o[7]``)
+     - +0.007 ns (flow report; sign-off met)
+   * - hold WNS, func at ff
+     - met
+     - -0.036 ns at one scan-data pin
+   * - slew violations at ss
+     - 253
+     - 70
+   * - nets over the antenna ratio
+     - 6
+     - 4
+   * - cells beyond 15 um from a tap
+     - 0
+     - 253
+   * - clock skew across the bank at ss (clock report)
+     - 0.752 ns
+     - 0.767 ns
+
+The ECO's fast session repairs hold before the slow session routes the
+whole bank again, and the new route took 0.04 ns off one scan-data path,
+which now misses hold at ff. Its legalisation also put 253 diodes and
+buffers in the short rows beside the groups' north edges, where no tap is
+within 15 um. Both are open, with the clock skew, in ``signoff/pending``.
+Not done: an ECO round after the new route that repairs hold at ff again,
+and a clock ECO on the word tree's late leaves.

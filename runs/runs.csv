@@ -29,3 +29,6 @@ b8,1028c27,iob_bank,routed GDS,-0.068,-0.068,0.301,0,0,223167,"south edge flops 
 b8s,de9f7a4,iob_bank,signoff whole run,-0.068,,-0.026,,0,223167,"25 checks pass (lvs, drc, ir 0.039%, power 87 mW, routing, clocks, crossings, bench, mutants); fail antenna (6 nets), electrical (253 slew pins at ss), slack (pad_o[7] setup -0.068; shift word_clk_out hold -0.026 at ff), constrained (shift crossings unbounded, mended in the next commit); levels open"
 flat8,de9f7a4,iob_bank,flat timing and clock report,-0.003,-0.003,-0.094,,,,"flat, every driver annotated: func ss setup -0.003 (pad), func hold +0.301 ss and 0.000 ff, shift hold -0.094 ss and -0.088 ff; clock report: skew 0.752 ns ss (fail), 0.278 ff, I/O registers within 0.062 ns of T"
 chk8,de9f7a4,iob_bank,own layout checks,,,,,,,"routed bank b8: SRAM read setup +7.51 ns at worst (estimate); hold buffers 2.25% of the bank, 1.18% of the group; channels 24.52 um; group utilization 49.1% placed"
+b9,8a0ccd5,iob_bank,routed GDS after ECO,0.007,0.000,0.165,0,0,223167,"b8 with the ECO run again on a copy (slow session: 55 cells, whole new route, three diode rounds 69/18/4); flow report at ss; hold -0.036 ns at ff after the new route; word sinks 3.990 to 4.757 ns, skew 0.767 ns"
+b9s,e1e86cc,iob_bank,signoff whole run,0.007,,-0.036,,0,,"25 checks pass (lvs, drc, ir, power, routing, clocks, constrained, exceptions, crossings, bench, mutants); fail placement (253 cells beyond 15 um from a tap), slack (hold -0.036 ff at one scan-data pin; shift word_clk_out hold -0.018 ff), electrical (70 slew pins at ss); open antenna (4 nets), levels"
+flat9,e1e86cc,iob_bank,flat timing and clock report,0.007,0.000,-0.143,,,,"flat, every driver annotated: func setup +0.007 ss, func hold +0.165 ss and -0.036 ff, shift hold -0.143 ss and -0.101 ff; clock report: skew 0.767 ns ss (fail), 0.277 ff; I/O registers within 0.082 ns of T"

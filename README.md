@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `b8`, commit 1028c27): four groups over four SRAMs, the fabric tier at the top, the clock trunk in the middle channel and the strip above the SRAMs.
+The bank after routing and its ECO (run `b9`, commits 1028c27 and 8a0ccd5): four groups over four SRAMs, the fabric tier at the top, the clock trunk in the middle channel and the strip above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -24,17 +24,17 @@ integration notes are `doc/integration.rst`.
 The design is **not signed off**. The group is routed to GDS and its whole
 `signoff run` is OPEN: every check passes but slack, where one pad output
 misses by 19 ps (`signoff/pending`). The bank is routed to GDS with the four
-groups and SRAMs merged, and has had a whole `signoff run` in both modes at
-ss, tt and ff (runs `b6s`, `b7s`, `b8s`, recorded in `runs/bank_signoff.rst`).
-On run `b8` LVS, DRC, IR drop, power, crossings, the bench and the
-equivalence checks pass; every check that fails is listed in
-`signoff/pending` with its figure and cause. The worst are the bank's clock
-skew of 0.752 ns at ss against 0.7 ns (the top's word tree), a few nets over
-the antenna ratio and the slew limit where wires between the tiers route
-around the groups, and one setup endpoint 0.068 ns short at ss. The timing
-ECO of run `b8` was lost and is being run again (see the run record). A
-`make signoff` from a clean checkout (run `r1`, 4 threads) rebuilt and
-signed off the group, and stopped in the bank's scan stitching on a case
+groups and SRAMs merged and has had whole `signoff run`s in both modes at ss,
+tt and ff (runs `b6s` to `b9s`, recorded in `runs/bank_signoff.rst`). On the
+current database (run `b9`, after the ECO) LVS, DRC, IR drop, power,
+routing, clocks, crossings, the bench and the equivalence checks pass, and
+setup is met in every mode and corner. Every check that fails is listed in
+`signoff/pending` with its figure and cause: the bank's clock skew of
+0.767 ns at ss against 0.7 ns (the top's word tree), hold 0.036 ns short at
+ff at one scan-data pin, slew and antenna misses on wires between the tiers
+that route around the groups, and 253 cells that the ECO placed too far from
+a tap. A `make signoff` from a clean checkout (run `r1`, 4 threads) rebuilt
+and signed off the group, and stopped in the bank's scan stitching on a case
 that is mended since. The RTL is frozen (see below).
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
@@ -45,15 +45,15 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
 | Edge clock, group | 90 MHz (11.111 ns) | routed, extracted: setup WNS -0.019 ns at `pad_t[0]` (listed in `signoff/pending`), every other endpoint met in both modes at ss, tt and ff; hold WNS +0.076 ns | `g7`, `g8` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup WNS -0.068 ns at `pad_o[7]` (one endpoint), hold met in func at ss, tt and ff; shift-mode output hold -0.026 ns at `word_clk_out` at ff. Flat with the groups' netlists and SPEF: setup -0.003 ns at ss, hold +0.301 ns at ss and 0.000 ns at ff, shift hold -0.094 ns. ECO lost, rerun open (all listed in `signoff/pending`) | `b8`, `b8s` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup met in both modes at ss, tt and ff; hold -0.036 ns at ff at one scan-data pin; shift-mode output hold -0.018 ns at `word_clk_out` at ff. Flat with the groups' netlists and SPEF: setup +0.007 ns at ss, hold +0.165 ns at ss and -0.036 ns at ff, shift hold -0.143 ns (all listed in `signoff/pending`) | `b9`, `b9s`, `flat9` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1`, `g8` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1`, `g8` |
 | Group utilization | 50% | 49.1% placed, 54.1% routed | `g4`, `g8` |
 | Channels between groups | at most 25 um | 24.52 um, all three | `b5` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.842 ns at ss; skew 0.752 ns at ss (fails, from the top's word tree) and 0.278 ns at ff (`runs/clock_report_b8.txt`) | `b8` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.062 ns at ss and 0.037 ns at ff; `word_clk_out` 0.111 and 0.029 ns from the fabric port registers' mean (limit 0.3) | `b8` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.757 ns at ss; skew 0.767 ns at ss (fails, from the top's word tree) and 0.277 ns at ff (`runs/clock_report_b9.txt`) | `b9` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.082 ns at ss and 0.039 ns at ff; `word_clk_out` 0.128 and 0.036 ns from the fabric port registers' mean (limit 0.3) | `b9` |
 | Hold buffers | under 8% of cell area | group 1.18%; bank 2.25% (1,424 top and 4 x 252 group buffers, 24,468 of 1,088,051 um2) | `g7`, `chk8` |
-| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% (VPWR) fed over its met5 pins, SRAMs at 5 mW each | `g8`, `b8s` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% (VPWR) fed over its met5 pins, SRAMs at 5 mW each | `g8`, `b8s`, `b9s` |
 | Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `scan1`, `b5` |
 | Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.25 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.336 ns (gate level, routed SDF) | `g7` |
 | Four-state reset | no control output unknown | none unknown after release (gate level) | `g7` |
