@@ -147,6 +147,7 @@ $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/4_scan.odb $$($(1)_dir)/.stamps/cts
 
 $$($(1)_dir)/.stamps/route: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/route.tcl flow/scripts/report.tcl \
+	  $$(wildcard flow/$(2)/pad_paths.tcl) \
 	  $$(if $$($(1)_balance),flow/scripts/balance.tcl flow/scripts/clock_procs.tcl flow/$(2)/clock_balance.tcl) \
 	  $$($(1)_sdc) constraints/common.tcl, \
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); $$(openroad_version);)
@@ -172,7 +173,7 @@ $$($(1)_dir)/.stamps/eco: FORCE
 
 $$($(1)_dir)/5_eco.odb: $$($(1)_dir)/5_route.odb $$($(1)_dir)/.stamps/eco
 	$$($(1)_session) OPENROAD=$$(OPENROAD) ECO_CLOCK=$$(if $$($(1)_balance)$$($(1)_eco_clock),1,0) \
-	  ECO_DEFER=$$(if $$($(1)_eco_defer),1,0) bash flow/scripts/eco_rounds.sh
+	  bash flow/scripts/eco_rounds.sh
 
 $$($(1)_dir)/.stamps/final: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/finish.tcl flow/scripts/report.tcl \
@@ -244,10 +245,6 @@ bank_floorplan_inputs = $(group_views_dir)/iob_group.lef
 bank_place_inputs = $(filter %.lib,$(group_views))
 bank_sdc = constraints/iob_bank.func.sdc
 bank_balance := 1
-# The bank's detailed router cannot route a few nets around the others'
-# wires (DRT-1231 at reset pins), so its ECO steps only place and one route
-# follows them.
-bank_eco_defer := 1
 bank_macro_gds = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
   $(group_dir)/6_final.gds
 $(eval $(call level_rules,bank,iob_bank))

@@ -31,11 +31,15 @@ LEVELS_SIGNOFF ?= $(BUILD_DIR)/signoff/iob_bank/report.json
 LEVELS_TABLE ?= $(levels_dir)/levels.txt
 
 # One session with the groups by their views
+# The bank's parasitics are the ones that the sign-off extracted itself, so
+# that the session can be held to the sign-off's figures: with the flow's
+# own extraction, run b10r came out 2.3 ps off at func ff hold.
 # $(1) output folder, $(2) mode, $(3) corner, $(4) view name, $(5) its corner (ss)
+LEVELS_VIEWS_SPEF_DIR ?= $(BUILD_DIR)/signoff/iob_bank/parasitics
 define levels_views_session
 MODE=$(strip $(2)) CORNER=$(strip $(3)) OUT_DIR=$(strip $(1)) THREADS=$(FLAT_THREADS) \
   SDC=constraints/iob_bank.$(strip $(2)).sdc BANK_ODB=$(LEVELS_BANK_ODB) \
-  BANK_SPEF=$(FLAT_BANK_SPEF_DIR)/6_final.$(strip $(3)).spef \
+  BANK_SPEF=$(LEVELS_VIEWS_SPEF_DIR)/$$spef_name.spef \
   GROUP_LIB=$(group_views_dir)/$(strip $(4))_$(strip $(5)).lib \
   $(OPENROAD) -no_init -exit flow/checks/levels_timing.tcl > $(strip $(1))/$(strip $(2)).$(strip $(3)).log 2>&1 \
   || { tail -20 $(strip $(1))/$(strip $(2)).$(strip $(3)).log; exit 1; }; \
@@ -49,7 +53,8 @@ check-levels: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST) $(LEVELS_BANK_ODB) $(gr
 	@rm -rf $(levels_dir)/views $(levels_dir)/shift_views $(levels_dir)/flat
 	@mkdir -p $(levels_dir)/views $(levels_dir)/shift_views $(levels_dir)/flat
 	@for corner in $(LEVELS_CORNERS); do \
-	  case $$corner in slow) view=ss;; fast) view=ff;; *) view=tt;; esac; \
+	  case $$corner in slow) view=ss; spef_name=ss_100C_1v60;; fast) view=ff; spef_name=ff_n40C_1v95;; \
+	    *) view=tt; spef_name=tt_025C_1v80;; esac; \
 	  for mode in func shift; do \
 	    echo "views: $$mode $$corner"; \
 	    $(call levels_views_session,$(levels_dir)/views,$$mode,$$corner,iob_group,$$view); \

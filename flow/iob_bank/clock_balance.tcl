@@ -72,11 +72,46 @@ set earliest [tcl::mathfunc::min {*}[lmap pin $top_sinks {arrival $pin}]]
 puts [format "Balance: %d leaves, top sinks from %.3f ns, latest sink %.3f ns, floor %.3f ns" \
   [dict size $leaves] $earliest $latest $floor]
 
+# Word tiers
+# The tree stage pads the word tree to the groups' registers on placement
+# estimates, and the global route agreed, but extracted after routing the
+# north tier's sinks came 0.24 ns earlier than on the global route (run
+# b10r: 4.520 against 4.756 ns at ss, the groups' registers at 4.70 ns), and
+# word_clk_out, which hangs on the north tier, came with them. Flat timing
+# in shift mode then missed output hold at word_clk_out by 0.044 ns at ff,
+# since that counts from the mean of every edge register, most of them the
+# groups'. On the extraction (the ECO's clock step), each tier whose sinks'
+# mean lies more than half a step under the groups' registers' mean gets one
+# buffer ahead of its root a round, and the leaves wait for the next
+# extraction.
+set step_cell sky130_fd_sc_hd__clkbuf_2
+set step_ns 0.18
+set tier_buffers 0
+if {[info exists balance_word_tiers] && $balance_word_tiers} {
+  set group_sum 0.0
+  foreach pin $group_pins {
+    set slew [expr {([get_property $pin slew_max_rise] + [get_property $pin slew_min_rise]) / 2}]
+    set group_sum [expr {$group_sum + [arrival $pin] + [register_insertion [lindex $macro_libs($corner) end] $slew]}]
+  }
+  set group_mean [expr {$group_sum / [llength $group_pins]}]
+  foreach root {word_south word_north} {
+    if {[$block findInst $root] eq "NULL"} {
+      continue
+    }
+    set tier_mean [mean_arrival [tree_sinks [get_nets ${root}_clk]]]
+    puts [format "Word tier %s: sinks' mean %.3f ns, groups' registers %.3f ns" $root $tier_mean $group_mean]
+    if {$group_mean - $tier_mean > $step_ns / 2} {
+      set head [get_pins $root/A]
+      set name ${balance_prefix}_${root}
+      add_buffer $step_cell $name [box_centre [[$block findInst $root] getBBox]] $head
+      incr tier_buffers
+    }
+  }
+}
+
 # Padding
 # A leaf that misses the floor by more than half a step gets one more
 # buffer ahead of its input per round, a delay cell where a whole one fits.
-set step_cell sky130_fd_sc_hd__clkbuf_2
-set step_ns 0.18
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set delay_ns 0.9
 set added 0
@@ -85,6 +120,9 @@ if {![info exists balance_rounds]} {
 }
 if {![info exists balance_prefix]} {
   set balance_prefix balance
+}
+if {$tier_buffers} {
+  set balance_rounds 0
 }
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set changed 0
@@ -109,5 +147,5 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 
 set earliest [tcl::mathfunc::min {*}[lmap pin $top_sinks {arrival $pin}]]
-puts [format "Balance: %d buffers in %d rounds, top sinks from %.3f ns, latest sink %.3f ns" \
-  $added $round $earliest [bank_latest]]
+puts [format "Balance: %d tier and %d leaf buffers in %d rounds, top sinks from %.3f ns, latest sink %.3f ns" \
+  $tier_buffers $added $round $earliest [bank_latest]]

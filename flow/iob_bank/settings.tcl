@@ -123,6 +123,13 @@ set clock_balance_window_ns 0.45
 # limit with one buffer. Long wires get repeaters.
 set route_max_wire_length_um 1000
 set route_second_repair 1
+# Electrical repair holds slews 50% under the limit: at 30% the diode rounds
+# after detailed routing left 42 pins over it (run b10).
+set route_slew_margin 50
+# A repeater at the corner of each pad wire that runs along the lane over an
+# SRAM to the foot of its corridor
+set route_pad_paths_tcl flow/iob_bank/pad_paths.tcl
+set pad_corner_buffer sky130_fd_sc_hd__buf_8
 # Hold at ss after balancing, which moves the top's early leaves later
 set route_hold_margin_ns 0.05
 set clock_route_layers {met3 met5}

@@ -126,6 +126,38 @@ if {$view eq "lef"} {
     set_propagated_clock [all_clocks]
   }
 
+  # Mean clock insertion of the level's registers at this corner, by the
+  # clock's transition at the port. The view gives only the range of the
+  # insertion (min and max clock tree path), whose midpoint lay 0.13 ns under
+  # the group registers' mean at ss in run b10r; the level above balances
+  # its trees to the mean, read from this table at the slew of its clock pin.
+  if {[regexp {^(4_cts|5_|6_)} $source_stage]} {
+    set clock_port [get_ports edge_clk]
+    set channel [open $view_dir/${view_name}_$view.insertion.tmp w]
+    puts $channel "# clock transition at [get_full_name $clock_port] (ns), mean register insertion (ns), registers"
+    foreach slew {0.0 0.1 0.2 0.3 0.4 0.6} {
+      set_input_transition $slew $clock_port
+      set sum 0.0
+      set count 0
+      foreach pin [all_registers -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} {
+          continue
+        }
+        set sum [expr {$sum + ($late + $early) / 2}]
+        incr count
+      }
+      if {!$count} {
+        error "no register clock pin has an arrival"
+      }
+      puts $channel [format "%.2f %.4f %d" $slew [expr {$sum / $count}] $count]
+    }
+    close $channel
+    file rename -force $view_dir/${view_name}_$view.insertion.tmp $view_dir/${view_name}_$view.insertion
+    set_input_transition 0.0 $clock_port
+  }
+
   set lib $view_dir/${view_name}_$view.lib
   write_timing_model -library_name ${view_name}_$view -cell_name $design $lib.tmp
   file rename -force $lib.tmp $lib

@@ -88,6 +88,38 @@ proc clock_tree_path {lib} {
 }
 
 # Clock arrival at a pin, midway between early and late
+# A hardened level's mean register insertion at a clock transition at its
+# clock pin, interpolated in the table that its view session writes beside
+# the view
+proc register_insertion {lib slew} {
+  set file [file rootname $lib].insertion
+  if {![file readable $file]} {
+    error "no register insertion beside $lib"
+  }
+  set channel [open $file r]
+  set points {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^([0-9.]+) ([0-9.]+) \d+$} $line -> table_slew insertion]} {
+      lappend points [list $table_slew $insertion]
+    }
+  }
+  close $channel
+  if {[llength $points] < 2} {
+    error "no table of register insertion in $file"
+  }
+  set points [lsort -real -index 0 $points]
+  set low [lindex $points 0]
+  foreach high [lrange $points 1 end] {
+    if {$slew <= [lindex $high 0] || $high eq [lindex $points end]} {
+      break
+    }
+    set low $high
+  }
+  lassign $low s0 i0
+  lassign $high s1 i1
+  return [expr {$i0 + ($i1 - $i0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
 proc arrival {pin} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }

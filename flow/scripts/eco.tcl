@@ -11,22 +11,9 @@ source flow/scripts/open_corner.tcl
 set source_stage $::env(SOURCE_STAGE)
 set stage $::env(STAGE)
 read_db $out_dir/$source_stage.odb
-set spef_stage [expr {[info exists ::env(SPEF_STAGE)] ? $::env(SPEF_STAGE) : $source_stage}]
-set route_now [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+set spef_stage $source_stage
 set block [ord::get_db_block]
 set reports $report_dir/$stage
-
-# Route step of a deferred ECO: every wire goes, and the design is routed
-# again on its guides, which each step's global route brought up to date.
-proc route_all {} {
-  global block reports
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $reports.drc.rpt -verbose 1
-}
 
 # Diodes where a new route breaks the antenna rule, each round with its own
 # route, then the database and the record of what changed
@@ -47,12 +34,6 @@ proc finish_route {changed} {
   tee -file $reports.area.txt report_design_area
 }
 
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
-  set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
-  route_all
-  finish_route "every net"
-  exit
-}
 read_spef $out_dir/$spef_stage.$corner.spef
 
 set ::clock_tree_built 1
@@ -101,6 +82,7 @@ if {$step eq "clock"} {
   }
   set balance_rounds 1
   set balance_prefix $stage
+  set balance_word_tiers 1
   source $clock_balance_tcl
 } elseif {$corner eq "fast"} {
   if {[sta::worst_slack -min] < $eco_hold_margin_ns} {
@@ -234,11 +216,7 @@ check_placement -verbose
 set changed [changed_cells]
 
 # Nets on the changed cells' pins lose their wires and are routed again.
-# Nets around them keep theirs: rerouted on their own, the bank's reset nets
-# found no access point at some flops (DRT-1231), even with nothing else
-# changed, because the other nets' wires stay in the way. Should the router
-# stop all the same, every wire goes and the design is routed again on its
-# guides.
+# Nets around them keep theirs.
 set nets [dict create]
 foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -262,18 +240,38 @@ unroute [dict values $nets]
 puts "ECO at $corner: [dict size $nets] nets to route"
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 
-# A deferred step leaves its nets to the route step.
-if {!$route_now} {
-  write_db $out_dir/$stage.odb
-  set channel [open $out_dir/$stage.changed w]
-  puts $channel [concat $changed $::reroute_nets]
-  close $channel
-  exit
-}
-
-if {[catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]} {
-  puts "ECO at $corner: the router stopped ($message), so every net is routed again"
-  route_all
+# In a new session on the routed bank the router finds no access point at
+# some reset pins of nets that it routes again (DRT-1231), even with nothing
+# else changed (run b10). Such a net loses its wires too and the route runs
+# again: on a copy of b10 two such nets went, and the third route ended
+# clean. Routing every net again instead took the south word trunk on a
+# detour of 8,343 um against 1,980 um (run b10e), so that is not done.
+set attempts [expr {[info exists eco_route_attempts] ? $eco_route_attempts : 12}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "ECO at $corner: the router stopped ($message)"
+  }
+  if {$attempt >= $attempts} {
+    error "ECO at $corner: the router still stopped at $pin (DRT-1231) after $attempt routes"
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+    error "ECO at $corner: the router stopped at $pin, which is not in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] eq "NULL"} {
+    error "ECO at $corner: the router stopped at $pin, whose net [$net getName] was routed afresh"
+  }
+  puts "ECO at $corner: DRT-1231 at $pin, so net [$net getName] is routed again too"
+  odb::dbWire_destroy [$net getWire]
+  lappend ::reroute_nets [$net getName]
 }
 
 finish_route [concat $changed $::reroute_nets]

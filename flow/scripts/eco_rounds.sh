@@ -48,32 +48,6 @@ if [ "${ECO_CLOCK:-0}" = 1 ]; then
 fi
 source_stage=5_route
 
-# Deferred: every step only places, on the route stage's extraction, and
-# one route step then routes the whole design again on its guides. The
-# bank's detailed router stops (DRT-1231) at reset pins whenever it routes
-# some nets around the wires of the others.
-if [ "${ECO_DEFER:-0}" = 1 ]; then
-  changed=0
-  for step in $steps; do
-    if eco_step $step 5_eco_$step ECO_ROUTE=0 SPEF_STAGE=5_route; then
-      changed=1
-      source_stage=5_eco_$step
-    fi
-  done
-  if [ $changed = 1 ]; then
-    run 5_eco_route CORNER=slow ECO_STEP=route SOURCE_STAGE=$source_stage STAGE=5_eco_route \
-      "${OPENROAD:-openroad}" -no_init -exit flow/scripts/eco.tcl
-    for report_corner in slow fast; do
-      run "5_eco_route_report_$report_corner" CORNER=$report_corner STAGE=5_eco_route \
-        "${OPENROAD:-openroad}" -no_init -exit flow/scripts/report.tcl
-    done
-    source_stage=5_eco_route
-  fi
-  echo "ECO: final database from $source_stage"
-  cp "$level_dir/$source_stage.odb" "$level_dir/5_eco.odb"
-  exit 0
-fi
-
 for round in 1 2 3; do
   changed=0
   for step in $steps; do

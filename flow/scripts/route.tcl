@@ -17,6 +17,11 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 set reports $report_dir/5_route
 
+# Planned repeaters on the level's long I/O wires, where the level has them
+if {[info exists route_pad_paths_tcl]} {
+  source $route_pad_paths_tcl
+}
+
 # Global route
 # Pin access takes much of met1 and met2, so their capacity is cut harder
 # than that of met3 and met4.
@@ -40,11 +45,14 @@ proc timing_summary {label} {
 timing_summary "Global route"
 
 # Electrical repair on the global route's parasitics
-# Slews are held 30% under the limit, because the antenna diodes and the
-# detailed router's detours still load some nets. Without the margin, 62
-# pins ended up to 0.24 ns over the limit at ss.
+# Slews are held under the limit by a margin, because the antenna diodes and
+# the detailed router's detours still load some nets. Without a margin, 62
+# pins ended up to 0.24 ns over the limit at ss; at 30%, the bank kept 42
+# pins over it in run b10, on nets that the later diode rounds loaded with up
+# to 30 diodes.
+set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 30}]
 set wire_limit [expr {[info exists route_max_wire_length_um] ? "-max_wire_length $route_max_wire_length_um" : ""}]
-repair_design -slew_margin 30 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
+repair_design -slew_margin $slew_margin -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
 
 # Setup repair on the same parasitics, and hold where the level asks
 # Pad paths lost up to 0.08 ns between the tree's estimate and extraction,
@@ -67,7 +75,7 @@ timing_summary "After repair"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "After repair: $electrical slew and capacitance violations"
 if {$electrical > 0 && [info exists route_second_repair] && $route_second_repair} {
-  repair_design -slew_margin 30 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
+  repair_design -slew_margin $slew_margin -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
   detailed_placement
   global_route -congestion_report_file $reports.congestion_repair.rpt {*}$congestion
   estimate_parasitics -global_routing
