@@ -548,7 +548,13 @@ and met5 runs east to west, so no pad wire can cross an SRAM from north to
 south. A slice over a corridor has its pins directly below it, and the pins of
 slices over an SRAM sit at the foot of the nearer corridor, still in pad
 order. The slice over the middle of an SRAM is 240 um from a corridor, so the
-longest pad wire is about 240 + 470 um, near 0.75 mm.
+longest pad wire is about 240 + 470 um, near 0.75 mm. Each such wire gets a
+repeater at its corner, in the lane over the SRAM straight above its pin
+(``flow/iob_bank/pad_paths.tcl``, in the route stage before global routing),
+so that the run along the lane and the run down the corridor are separate
+nets. With one net from the lane to the port buffer, the first global route
+of ``b10`` took ``pad_o[24]`` west round SRAM 1 to its pin on the SRAM's east
+side, and its top wire took 1.50 ns against the 0.8 ns of the budgets.
 
 In R0 the macro has the clock, data and mask pins of port 0 on its south edge
 and the address and controls of port 0 on its west edge. Port 1 has its
@@ -694,13 +700,25 @@ database builds its trees from global routes that do not cover every pin
 (RSZ-0074). The electrical repair leaves out ``clkbuf_1``, ``clkbuf_2`` and
 ``buf_1``, whose repeaters made most of the bank's slew misses of run ``b9``.
 
-In the group each step routes only the nets on the cells that it changed,
-and the steps repeat in rounds until one changes nothing. The group's clock
-step sets the pad-register roots again on the extraction and is undone if it
-costs setup or hold. In the bank the detailed router stops with DRT-1231 at
-the reset pins of some flops whenever it routes a few nets around the wires
-of the others, even with nothing else changed, so the bank's steps only
-place, and one route step then routes the whole design again on its guides.
+Each step routes only the nets on the cells that it changed, and the steps
+repeat in rounds until one changes nothing. In a new session on the routed
+bank the detailed router finds no access point at the reset pins of a few
+flops whose nets it routes again (DRT-1231), even with nothing else
+changed; such a net then loses its wires too and the route runs again. On a
+copy of ``b10`` two nets went so and the third route ended clean. Routing
+every net again instead took the south word trunk on a detour (8,343 um
+against 1,980 um, run ``b10e``).
+
+The group's clock step sets the pad-register roots again on the extraction
+and is undone if it costs setup or hold. The bank's clock step first brings
+each word tier (the south and the north trunk) to the mean arrival of the
+groups' registers, one ``clkbuf_2`` ahead of the tier's root a round, and
+pads early leaves only in a round that left the tiers alone. The groups'
+mean is the arrival at each group's clock pin plus the mean insertion of
+its registers at that pin's clock slew, from a table that the group's view
+session writes beside each timing view (``iob_group_ss.insertion``), since
+the view itself gives only the insertion's range. Extracted after routing,
+the north tier came 0.24 ns earlier than on the global route in ``b10r``.
 
 Power
 -----
