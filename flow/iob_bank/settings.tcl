@@ -123,9 +123,10 @@ set clock_balance_window_ns 0.45
 # limit with one buffer. Long wires get repeaters.
 set route_max_wire_length_um 1000
 set route_second_repair 1
-# Electrical repair holds slews 50% under the limit: at 30% the diode rounds
-# after detailed routing left 42 pins over it (run b10).
-set route_slew_margin 50
+# Electrical repair holds slews 30% under the limit. At 50%, the repair on
+# the global route had not ended after 35 minutes (each repeater routes its
+# nets again), so the slew misses that the diode rounds leave (42 pins in run
+# b10) go to the ECO, which repairs them on the extraction.
 # A repeater at the corner of each pad wire that runs along the lane over an
 # SRAM to the foot of its corridor
 set route_pad_paths_tcl flow/iob_bank/pad_paths.tcl

@@ -49,7 +49,7 @@ timing_summary "Global route"
 # the detailed router's detours still load some nets. Without a margin, 62
 # pins ended up to 0.24 ns over the limit at ss; at 30%, the bank kept 42
 # pins over it in run b10, on nets that the later diode rounds loaded with up
-# to 30 diodes.
+# to 30 diodes, and those are left to the ECO.
 set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 30}]
 set wire_limit [expr {[info exists route_max_wire_length_um] ? "-max_wire_length $route_max_wire_length_um" : ""}]
 repair_design -slew_margin $slew_margin -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
