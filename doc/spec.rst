@@ -632,9 +632,12 @@ points of the die into halves and quarters by branches of about 860 and
 ``pclk`` tree. One word tree from the tree builder over the whole bank spread
 the top's word flops from 3.99 to 4.76 ns at ss once routed (run ``b9``),
 because sequencer flops either side of an SRAM hung on branches of very
-different length. The trunk nets get a non-default rule of twice the width
-and spacing on met3 to met5, so that their detailed routes keep the delays of
-the global route.
+different length. The clock nets are routed on met3 to met5 on the default
+rule. A rule of twice the width and spacing on the trunk nets (runs ``b10``
+and ``b11``) did not keep the global route's delays (the north word tier
+came 0.24 ns earlier once extracted), and the ECO's detailed router, in a
+new session, routed such nets again around the nets that it changed and cut
+them short, so the rule was taken off.
 
 ``T`` is then the latest of four mean arrivals: the groups' registers (the
 group pins' mean arrival plus the group's insertion as its timing view gives
@@ -711,9 +714,11 @@ against 1,980 um, run ``b10e``).
 
 The group's clock step sets the pad-register roots again on the extraction
 and is undone if it costs setup or hold. The bank's clock step first brings
-each word tier (the south and the north trunk) to the mean arrival of the
-groups' registers, one ``clkbuf_2`` ahead of the tier's root a round, and
-pads early leaves only in a round that left the tiers alone. The groups'
+each word tier (the south and the north trunk) and each of the top's edge
+roots (whose flops are the registers that the pad budgets count from) to
+the mean arrival of the groups' registers, one ``clkbuf_2`` ahead of the
+root a round, and pads early leaves only in a round that left the roots
+alone. The groups'
 mean is the arrival at each group's clock pin plus the mean insertion of
 its registers at that pin's clock slew, from a table that the group's view
 session writes beside each timing view (``iob_group_ss.insertion``), since

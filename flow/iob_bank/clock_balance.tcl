@@ -72,17 +72,19 @@ set earliest [tcl::mathfunc::min {*}[lmap pin $top_sinks {arrival $pin}]]
 puts [format "Balance: %d leaves, top sinks from %.3f ns, latest sink %.3f ns, floor %.3f ns" \
   [dict size $leaves] $earliest $latest $floor]
 
-# Word tiers
-# The tree stage pads the word tree to the groups' registers on placement
+# Roots to the groups' registers
+# The tree stage pads the top's roots to the groups' registers on placement
 # estimates, and the global route agreed, but extracted after routing the
-# north tier's sinks came 0.24 ns earlier than on the global route (run
+# north word tier's sinks came 0.24 ns earlier than on the global route (run
 # b10r: 4.520 against 4.756 ns at ss, the groups' registers at 4.70 ns), and
 # word_clk_out, which hangs on the north tier, came with them. Flat timing
 # in shift mode then missed output hold at word_clk_out by 0.044 ns at ff,
 # since that counts from the mean of every edge register, most of them the
-# groups'. On the extraction (the ECO's clock step), each tier whose sinks'
-# mean lies more than half a step under the groups' registers' mean gets one
-# buffer ahead of its root a round, and the leaves wait for the next
+# groups'. The top's edge flops are the registers that the bank's pad
+# budgets count from, so they are held to the same mean. On the extraction
+# (the ECO's clock step), each word tier and each edge root whose sinks'
+# mean lies more than half a step under the groups' registers' mean gets
+# one buffer ahead of it a round, and the leaves wait for the next
 # extraction.
 set step_cell sky130_fd_sc_hd__clkbuf_2
 set step_ns 0.18
@@ -94,12 +96,12 @@ if {[info exists balance_word_tiers] && $balance_word_tiers} {
     set group_sum [expr {$group_sum + [arrival $pin] + [register_insertion [lindex $macro_libs($corner) end] $slew]}]
   }
   set group_mean [expr {$group_sum / [llength $group_pins]}]
-  foreach root {word_south word_north} {
+  foreach root {word_south word_north top_edge_root top_edge_north} {
     if {[$block findInst $root] eq "NULL"} {
       continue
     }
     set tier_mean [mean_arrival [tree_sinks [get_nets ${root}_clk]]]
-    puts [format "Word tier %s: sinks' mean %.3f ns, groups' registers %.3f ns" $root $tier_mean $group_mean]
+    puts [format "Root %s: sinks' mean %.3f ns, groups' registers %.3f ns" $root $tier_mean $group_mean]
     if {$group_mean - $tier_mean > $step_ns / 2} {
       set head [get_pins $root/A]
       set name ${balance_prefix}_${root}
@@ -147,5 +149,5 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 
 set earliest [tcl::mathfunc::min {*}[lmap pin $top_sinks {arrival $pin}]]
-puts [format "Balance: %d tier and %d leaf buffers in %d rounds, top sinks from %.3f ns, latest sink %.3f ns" \
+puts [format "Balance: %d root and %d leaf buffers in %d rounds, top sinks from %.3f ns, latest sink %.3f ns" \
   $tier_buffers $added $round $earliest [bank_latest]]

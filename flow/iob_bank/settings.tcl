@@ -110,9 +110,6 @@ set eco_hold_margin_ns 0.02
 # within this window of the bank's latest sink, which keeps 0.15 ns of the
 # 0.7 ns skew limit.
 set eco_clock_window_ns 0.55
-# The trunk nets leave their double width and spacing rule before the ECO's
-# routes, which cut them short with the rule kept.
-set eco_drop_ndr 1
 
 # Routing
 set route_setup_margin_ns 0.1

@@ -240,22 +240,6 @@ unroute [dict values $nets]
 puts "ECO at $corner: [dict size $nets] nets to route"
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 
-# Nets on a non-default rule lose it before the route, where the level asks.
-# Kept, the bank's trunk nets were routed again around the changed nets and
-# came out cut short: trunk_root_clk kept 20 of its 458 um, and the next
-# step stopped with DRT-0206 on repeater_east_clk (run b11). Without the
-# rule they are routed again as plain nets, within 5% of their length.
-if {[info exists eco_drop_ndr] && $eco_drop_ndr} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr dropped
-    }
-  }
-  puts "ECO at $corner: $dropped nets leave their non-default rule"
-}
-
 # In a new session on the routed bank the router finds no access point at
 # some reset pins of nets that it routes again (DRT-1231), even with nothing
 # else changed (run b10). Such a net loses its wires too and the route runs
