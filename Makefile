@@ -171,9 +171,11 @@ $$($(1)_dir)/.stamps/eco: FORCE
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); \
 	  $$(call settings_section,flow/$(2)/settings.tcl,ECO); $$(openroad_version);)
 
+# A level that leaves the ECO out takes the route stage's database as it is.
 $$($(1)_dir)/5_eco.odb: $$($(1)_dir)/5_route.odb $$($(1)_dir)/.stamps/eco
-	$$($(1)_session) OPENROAD=$$(OPENROAD) ECO_CLOCK=$$(if $$($(1)_balance)$$($(1)_eco_clock),1,0) \
-	  bash flow/scripts/eco_rounds.sh
+	$$(if $$($(1)_eco_skip),cp $$< $$@ && echo "5_eco: left out at $(2) and the route stage's database taken as it is", \
+	  $$($(1)_session) OPENROAD=$$(OPENROAD) ECO_CLOCK=$$(if $$($(1)_balance)$$($(1)_eco_clock),1,0) \
+	  bash flow/scripts/eco_rounds.sh)
 
 $$($(1)_dir)/.stamps/final: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/finish.tcl flow/scripts/report.tcl \
@@ -245,6 +247,14 @@ bank_floorplan_inputs = $(group_views_dir)/iob_group.lef
 bank_place_inputs = $(filter %.lib,$(group_views))
 bank_sdc = constraints/iob_bank.func.sdc
 bank_balance := 1
+# The bank's ECO is left out. In a new session on the routed bank the
+# detailed router routed the trunk nets on their double width and spacing
+# rule again around the changed nets and cut them short (trunk_root_clk kept
+# 20 of 458 um, run b11), and with the rule taken off first it rerouted them
+# as plain nets, moved the top's edge flops that the pad budgets count from
+# by up to 0.28 ns, and did not converge on the setup step's 158 nets (2,065
+# violations after four passes). See runs/bank_closure.rst.
+bank_eco_skip := 1
 bank_macro_gds = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
   $(group_dir)/6_final.gds
 $(eval $(call level_rules,bank,iob_bank))

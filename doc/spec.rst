@@ -632,12 +632,12 @@ points of the die into halves and quarters by branches of about 860 and
 ``pclk`` tree. One word tree from the tree builder over the whole bank spread
 the top's word flops from 3.99 to 4.76 ns at ss once routed (run ``b9``),
 because sequencer flops either side of an SRAM hung on branches of very
-different length. The clock nets are routed on met3 to met5 on the default
-rule. A rule of twice the width and spacing on the trunk nets (runs ``b10``
-and ``b11``) did not keep the global route's delays (the north word tier
-came 0.24 ns earlier once extracted), and the ECO's detailed router, in a
-new session, routed such nets again around the nets that it changed and cut
-them short, so the rule was taken off.
+different length. The trunk nets get a non-default rule of twice the width
+and spacing on met3 to met5. Built on the default rule instead (run
+``b12``), the north edge root read 6.01 ns on the global route, 1.1 ns after
+the other sinks, and the balancing padded 544 leaves after it, so the rule
+stays. It does not keep the global route's figures either: extracted, the
+north word tier came 0.24 ns earlier than on the global route in ``b10r``.
 
 ``T`` is then the latest of four mean arrivals: the groups' registers (the
 group pins' mean arrival plus the group's insertion as its timing view gives
@@ -711,6 +711,17 @@ changed; such a net then loses its wires too and the route runs again. On a
 copy of ``b10`` two nets went so and the third route ended clean. Routing
 every net again instead took the south word trunk on a detour (8,343 um
 against 1,980 um, run ``b10e``).
+
+The bank leaves the ECO out, and its route stage's database goes to fill
+and GDS as it is. In a new session on the routed bank the detailed router
+routes the trunk nets on their wide rule again around the nets that it
+changes and cuts some short (``trunk_root_clk`` kept 20 of its 458 um in run
+``b11``, and the next step stopped with DRT-0206). With the rule taken off
+first, it routes the 17 former trunk nets again as plain nets, within 2% of
+their length, but that moved the top's edge flops that the pad budgets count
+from by up to 0.28 ns (pad outputs -0.293 ns at ss), and the setup step's
+route of 158 nets did not converge (2,065 violations after four passes).
+The clock step below is written for the bank and was run only on copies.
 
 The group's clock step sets the pad-register roots again on the extraction
 and is undone if it costs setup or hold. The bank's clock step first brings
