@@ -1,5 +1,5 @@
-Bank closure, run b10
-=====================
+Bank closure, runs b10 to b12
+=============================
 
 Run ``b10`` rebuilt the bank from synthesis at 8 threads on the groups of
 run ``g10``, with a new word-clock trunk and a reworked ECO. The ECO's result
@@ -173,3 +173,129 @@ incremental route (which works at the group) and the crossing plan of
 ``runs/crossing_b9.rst`` are not in the signed-off database. The bank was
 not rebuilt from the clock tree with the enable register moved first, and
 no ``make signoff`` from a clean checkout ran on the flow of this record.
+
+Runs b11 and b12
+----------------
+
+Run ``b11`` rebuilt the bank from its scanned placement of ``b10`` (commit
+0022d6b, 8 threads): the clock tree with the word gate's enable register
+moved before the south edge flops are clustered, and a route stage with a
+repeater at the corner of each pad wire that runs over an SRAM
+(``flow/iob_bank/pad_paths.tcl``, 81 repeaters, ``doc/spec.rst``).
+
+A first route stage also held slews 50% under the limit, as against 30%;
+its electrical repair on the global route had not ended after 35 minutes,
+each repeater routing its nets again (``updateDirtyRoutes`` under
+``repair_design``), and was stopped. The route stage of ``b11`` at 30%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage, extracted
+     - ``b10``
+     - ``b11``
+   * - setup at ss
+     - -0.309 ns at ``pad_o[24]``
+     - -0.015 ns at ``pad_t[23]``
+   * - top wire of ``pad_o[24]``
+     - 1.501 ns
+     - 0.964 ns
+   * - hold at ff
+     - +0.035 ns
+     - -0.014 ns
+   * - worst slew pin at ss (SRAM pins aside)
+     - 1.79 ns
+     - 0.84 ns
+
+The ECO then ran its clock step on the extraction. It measured the south and
+north word tiers 0.270 and 0.253 ns under the groups' registers' mean (4.720
+ns) and put one ``clkbuf_2`` ahead of each tier's root, four nets to route.
+The detailed router, in its new session, routed 87 nets again, 20 of them
+trunk nets on the double width and spacing rule, and cut some short::
+
+    trunk_root_clk    457.7 um before, 19.6 um after
+    trunk_centre_clk  342.4 um before, 69.8 um after
+
+The report read the groups' clock pins 0.36 ns early, and the next step
+stopped::
+
+    [ERROR DRT-0206] checkConnectivity error.
+    ... repeater_east sky130_fd_sc_hd__clkbuf_16 X repeater_east_clk
+
+On a copy, with the rule taken off every net before the route, the router
+still routed 18 trunk nets again, within 5% of their length, and none was
+cut. The top's edge flops then came 0.13 to 0.28 ns earlier, the flop nearest
+their mean, which the pad budgets count from, changed from
+``u_word_divider.count[3]`` (4.837 ns) to ``count[0]`` (4.555 ns), and the
+pad outputs missed setup by up to 0.293 ns. The slow step repaired every slew
+pin and brought setup to -0.231 ns by sizing 81 cells, mostly the pad
+outputs' port buffers, but its route of 158 nets did not converge (2,293,
+2,065 and 1,969 violations in its first three passes) and was stopped.
+
+The rule had not kept the global route's figures either (the north word
+tier 0.24 ns earlier once extracted in ``b10r``), so ``b12`` builds the trees
+and trunks on the default rule, and the ECO's clock step brings the word
+tiers and the top's edge roots to the groups' registers' mean on the
+extraction.
+
+The DRT-1231 stop at reset pins is mended by routing the named net again: on
+a copy of ``b10`` with one net changed, the router stopped at
+``u_cal_seq2.best_start[24]$_DFFE_PN0P_/RESET_B`` and then at
+``group_tx_data[203]$_DFF_PN0_/RESET_B``; with both nets' wires taken away
+the third route ended clean.
+
+Run ``b12`` built the trees and trunks on the default rule from the same
+placement. On the global route the north edge root then read 6.008 ns, 1.1
+ns after the other sinks (its channel repeater's net runs 730 um up the
+middle channel), and the balancing padded 544 leaves towards it; setup and
+hold after the route stage's repair read +0.036 and -0.341 ns at ss. The
+run was stopped in detailed routing, and the rule stays.
+
+Three attempts at a bank ECO that changes only what it repairs have now
+failed: routing every net again (``b10e``: the south word trunk on a 8,343 um
+detour), routing the changed nets with the trunks on their rule (``b11``:
+trunk nets cut short), and routing them with the rule taken off (copies of
+``b11``: trunks rerouted, pad reference moved 0.28 ns, no convergence on the
+setup step). The bank's ECO is therefore left out, and the route stage's
+database goes to fill and GDS (``b11r``). On a copy the ECO's steps had
+cleared every slew pin and brought hold at ff to +0.046 ns; those are the
+items that stay open.
+
+``b11r`` against ``b10r``, whole sign-off and our own flat checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``b10r`` (``b10s``)
+     - ``b11r`` (``b11s``)
+   * - setup at ss, worst pad output
+     - -0.310 ns at ``pad_o[24]``
+     - -0.015 ns at ``pad_t[23]``
+   * - hold at ff
+     - +0.012 ns
+     - -0.014 ns, one scan input of the word divider
+   * - slew pins over 0.75 ns at ss
+     - 43, worst 1.793 ns
+     - 43, worst 0.842 ns
+   * - drivers over their capacitance limit
+     - none
+     - 1, an SRAM output at 29.55 fF against 27.56 fF
+   * - register clock pins over 150 ps at tt
+     - 15, worst 424.84 ps
+     - 22, worst 178.05 ps
+   * - antenna nets
+     - 1
+     - none
+   * - clock skew at ss (flat clock report)
+     - 0.750 ns (fails)
+     - 0.675 ns (passes)
+   * - flat shift hold at ff at ``word_clk_out``
+     - -0.044 ns
+     - -0.047 ns
+
+LVS, DRC, IR drop, power, routing, crossings, the bench, equivalence,
+placement and the clock report pass. The word gate's enable register,
+moved before the edge flops are clustered, now has its leaf beside it, and
+the one late edge flop of ``b10r`` (5.097 ns) is gone: the latest sink is a
+group register at 4.866 ns and the earliest an SRAM clock pin at 4.192 ns.

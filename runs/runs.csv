@@ -41,3 +41,9 @@ b10r,d8bab38,iob_bank,routed GDS without ECO,-0.310,-0.379,0.034,0,0,220790,"the
 flat10,d8bab38,iob_bank,flat timing and clock report,-0.310,-0.467,-0.044,,,,"b10r flat, every driver annotated: func setup -0.310 ss (pad_o[24]), hold +0.374 ss and +0.034 ff; shift hold +0.024 ss and -0.044 ff at word_clk_out; clock skew 0.750 ns at ss (one north top edge flop at 5.097, word flops 4.347 to 4.856, groups 4.545 to 4.850), 0.342 at ff; I/O registers within 0.116 ns of T; word_clk_out 0.215 and 0.072 ns after the fabric registers' mean"
 chk10,d8bab38,iob_bank,own checks,,,,,,,"b10r: scan flush of 42 bank chains passes; hold buffers 2.06% of the bank, 1.12% of the group; channels 24.52 um; SRAM read setup +7.096 ns at worst (estimate)"
 b10s,5876f70,iob_bank,signoff whole run,-0.310,,0.012,,0,220790,"on b10r with its pending rows: SIGNOFF OPEN, 26 checks pass (lvs, drc, ir 0.039%, power 89.2 mW, routing, crossings, bench, equiv, levels with g10s PASS, goals, placement with no tap miss); open: slack (setup -0.310 ns at pad_o[24] and -0.069 ns at pad_t[7] at ss), electrical (43 slew pins at ss, worst 1.793 ns), clocks (15 register clock pins over 150 ps at tt, 424.84 ps at gate_enable), antenna (1 net, 428 against 400); recorded in runs/signoff.csv; hand-off of b10r built with its 12 standalone SDCs passing their check"
+r3,0022d6b,both,make signoff from a clean clone (stopped),0.061,,0.054,,,,"THREADS=8 from a clean clone: the group reproduced g10 through its ECO (setup +0.061 ns, hold +0.054 ns at ss on the extraction); stopped in the bank's route stage once run b11 showed the ECO's router cutting the trunk nets"
+b11,0022d6b,iob_bank,routed,-0.015,-0.015,-0.014,0,0,,"clock tree rebuilt on b10's placement (word gate's enable register moved before clustering), route stage with 81 pad corner repeaters: setup -0.015 ns at pad_t[23] (pad_o[24] top wire 0.964 ns against 1.501), hold -0.014 ns at ff, 43 slew pins worst 0.84 ns; a first route stage at a 50% slew margin stopped after 35 minutes in repair_design"
+b11e,50bc25b,iob_bank,ECO attempts on b11,-0.293,-2.100,0.046,,,,"ECO clock step (word tiers 0.27 and 0.25 ns under the groups' registers, a clkbuf_2 each): the router cut the ruled trunk nets short (trunk_root_clk 458 to 20 um) and the fast step stopped with DRT-0206; on copies with the rule taken off: 17 to 18 trunk nets rerouted within 5%, pad reference 0.28 ns earlier (setup -0.293 ns), hold +0.046 ns at ff, the slow step cleared 44 slew pins and sized 81 cells to -0.231 ns but its route did not converge (5,517 to 2,065 violations); DRT-1231 reroute mended on a copy of b10 in two extra routes"
+b12,f460ea0,iob_bank,global route (stopped),0.036,,-0.341,,,,"trees and trunks on the default rule: the north edge root read 6.008 ns on the global route, balancing padded 544 leaves, hold -0.341 ns at ss after the route stage's repair; stopped in detailed routing, rule restored"
+b11r,a634221,iob_bank,routed GDS without ECO,-0.015,-0.015,-0.014,0,0,,"b11's route stage through fill, GDS and views with the bank's ECO left out (the Makefile's bank_eco_skip)"
+flat11,a634221,iob_bank,flat timing and clock report,-0.021,-0.021,-0.047,,,,"b11r flat, every driver annotated: func setup -0.021 ns at ss (pad_t[23]), hold -0.014 ns at ff; shift hold -0.047 ns at ff at word_clk_out; clock report passes: skew 0.675 ns at ss and 0.267 ns at ff, insertion at most 4.866 ns, I/O registers within 0.107 ns of T, word_clk_out 0.232 and 0.076 ns after the fabric registers' mean"
