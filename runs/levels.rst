@@ -195,3 +195,25 @@ marked old. The flow writes no tt SPEF, so the sessions at tt read the
 sign-off's extraction of the bank and the view writer's extraction of the
 group. The per-input comparison at ``u_group0`` came from a scratch session
 that is not kept.
+
+Run b11r
+--------
+
+``make check-levels LEVELS_RUN=b11r`` on the route stage's database of
+``b11`` (``runs/levels_b11r.txt``). The sessions with the groups' views now
+read the bank's SPEF that the sign-off extracted itself (run ``b11s``), and
+reproduce its figures to the picosecond at every mode and corner; with the
+flow's own extraction, run ``b10r`` had come out 2.3 ps off at func ff hold,
+over the check's 1 ps tolerance. The flat sessions read the flow's SPEF of
+both levels.
+
+The differences over 20 ps between flat and the sign-off are in shift mode
+and in func setup at ff, and come from the registers that the port budgets
+count from, as on ``b9``: in shift mode the sign-off's mean of ``edge_clk``
+is over the top's 3,076 registers (4.472 ns at ss, 1.686 ns at ff), while
+flat counts all 11,436, the groups' among them (4.656 and 1.761 ns). Flat
+shift hold at ss reads 0.000 ns against +0.176 ns, and at ff the output hold
+at ``word_clk_out`` misses by 0.047 ns, whose edge leaves 0.076 ns after the
+fabric registers' mean at ff but only 0.003 ns after flat's mean of every
+edge register. The shift-mode views give the same hold as the functional
+ones and 35 to 78 ps more setup, on paths with 11 to 13 ns to spare.

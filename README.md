@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `b10r`, commits 94bb5b9 and d8bab38): four groups over four SRAMs, the fabric tier at the top, the clock trunks in the middle channel, the strip above the SRAMs and the north tier.
+The bank after routing (run `r5`, commit a634221): four groups over four SRAMs, the fabric tier at the top, the clock trunks in the middle channel, the strip above the SRAMs and the north tier.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -21,23 +21,27 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The group is: its whole `signoff run`
-(`g10s`) gives SIGNOFF PASS, with setup met by +0.062 ns and hold by
-+0.031 ns in both modes at ss, tt and ff, now that its pad registers stand on
+The design is **not signed off**, and release 1.0 has not been cut. The
+group is: its whole `signoff run` gives SIGNOFF PASS, with setup met by
++0.062 ns and hold by +0.031 ns in both modes at ss, tt and ff (`g10s`,
+reproduced from a clean checkout in `r5`), on pad registers that stand on
 clock trees of their own (`runs/group_pad_clock.rst`). The bank's whole
-`signoff run` on its current database (`b10s`) fails, and every failing item
-is listed in `signoff/pending` with its figure and cause: two pad outputs
-miss setup at ss (-0.310 ns at `pad_o[24]`, whose top wire runs round an
-SRAM), 43 pins miss the slew limit at ss, one net breaks the antenna rule,
-15 register clock pins miss the clock slew limit at tt, and our flat checks
-find 0.750 ns of clock skew at ss and a shift-mode hold miss of 0.044 ns at
-`word_clk_out`. LVS, DRC, IR drop, power, routing, crossings, the bench,
-equivalence, the levels check and hold in every mode and corner pass. The
-bank's current database is the route stage's, because the ECO's last route
-slowed the south word trunk (`runs/bank_closure.rst`). The baseline
-`make signoff` from a clean checkout at 8 threads (`r2`, on the flow at the
-start of this work) gave the group OPEN and the bank FAIL. The RTL is frozen
-(see below).
+`signoff run` in the clean `make signoff` of `r5` is OPEN, not passed: every
+item that fails is listed in `signoff/pending` with its figure and cause.
+They are small but real: one pad output misses setup at ss by 0.015 ns, one
+scan input of the word divider misses hold at ff by 0.014 ns, 43 pins
+exceed the slew limit at ss by up to 0.092 ns, one SRAM output drives
+1.99 fF over its limit, and 22 register clock pins exceed 150 ps of clock
+slew at tt (worst 178 ps). Flat timing also misses the shift-mode output
+hold at `word_clk_out` at ff by 0.047 ns. These are what the bank's ECO
+would repair; it cleared the slews and the hold on copies, but on the routed
+bank its detailed router cut or rerouted the clock trunks, so it is left
+out and the route stage's database goes to GDS (`runs/bank_closure.rst`,
+three attempts). LVS, DRC, antennas, IR drop, power, routing, placement,
+crossings, the bench, equivalence and the clock report (skew 0.675 ns at ss)
+pass. A repeater at the corner of each pad wire over an SRAM took the worst
+pad output from -0.310 ns (`b10s`) to -0.015 ns. The RTL is frozen (see
+below).
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
