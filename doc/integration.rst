@@ -11,17 +11,18 @@ registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
 The bank is not signed off. Every figure below names the run that made it,
-and ``runs/runs.csv`` lists each run with its commit. Run ``b10r`` is the
-current routed bank, ``b10s`` its whole sign-off run (SIGNOFF OPEN),
-``flat10`` the flat timing and clock report on it, and ``chk10`` our layout
-checks. Run ``g10s`` is the group's whole sign-off run, which passes. Some
-tables below still give the figures of the earlier bank ``b9`` (runs
-``b9s``, ``flat9``, ``lv9``, ``chk8``) and say so in their run column. The
-reports in ``runs/`` (``port_budgets.txt``, ``clock_arrival.txt``,
-``flat_timing.txt``, ``ir_power.txt`` and ``physical.txt``), which the
-hand-off folder carries, are generated from ``b10r`` and give the current
-figures. Figures that rest on the groups' timing views or on the SRAMs'
-typical-only view are estimates and are marked so.
+and ``runs/runs.csv`` lists each run with its commit. Run ``b11r`` is the
+current routed bank (the route stage's database, since the bank's ECO is
+left out), ``b11s`` its whole sign-off run, ``flat11`` the flat timing and
+clock report on it, and ``r5`` the ``make signoff`` from a clean checkout
+that rebuilt both levels on the same flow. Run ``g10s`` is the group's whole
+sign-off run, which passes. Some tables below still give the figures of the
+earlier bank ``b9`` (runs ``b9s``, ``lv9``, ``chk8``) and say so in their run
+column. The reports in ``runs/`` (``port_budgets.txt``,
+``clock_arrival.txt``, ``flat_timing.txt``, ``ir_power.txt`` and
+``physical.txt``), which the hand-off folder carries, name the run that they
+were generated from. Figures that rest on the groups' timing views or on the
+SRAMs' typical-only view are estimates and are marked so.
 
 Hand-off folder
 ---------------
@@ -139,53 +140,52 @@ of the ``fab_`` ports against ``word_clk_out`` at the pin.
      - Limit
      - Run
    * - ``T``, the groups' I/O registers
-     - 4.735
-     - 1.804
+     - 4.759
+     - 1.813
      -
-     - ``flat10``
+     - ``flat11``
    * - I/O registers, farthest from ``T``
-     - 0.116
-     - 0.036
+     - 0.107
+     - 0.034
      - 0.15
-     - ``flat10``
+     - ``flat11``
    * - group clock pins
-     - 2.186 to 2.227
-     - 0.840 to 0.853
+     - 2.210 to 2.245
+     - 0.847 to 0.861
      -
-     - ``flat10``
+     - ``flat11``
    * - SRAM clock pins (estimate)
-     - 4.351 to 4.857
-     - 1.629 to 1.822
+     - 4.192 to 4.815
+     - 1.580 to 1.806
      -
-     - ``flat10``
+     - ``flat11``
    * - every sink of both clocks
-     - 4.347 to 5.097
-     - 1.627 to 1.969
+     - 4.191 to 4.866
+     - 1.580 to 1.847
      - 6.0 insertion
-     - ``flat10``
+     - ``flat11``
    * - skew across the bank
-     - 0.750
-     - 0.342
+     - 0.675
+     - 0.267
      - 0.7
-     - ``flat10``
+     - ``flat11``
    * - fabric port registers, mean
-     - 4.516
-     - 1.692
+     - 4.477
+     - 1.687
      -
-     - ``flat10``
+     - ``flat11``
    * - ``word_clk_out`` at the port
-     - 4.731
+     - 4.709
      - 1.764
      -
-     - ``flat10``
+     - ``flat11``
    * - ``word_clk_out`` after the fabric registers' mean
-     - 0.215
-     - 0.072
+     - 0.232
+     - 0.076
      - 0.3
-     - ``flat10``
+     - ``flat11``
 
-The skew misses its limit at ss, from one edge flop of the top's north root
-(see `Known limits`_). ``make clock-report`` measures all of these, flat, at ss and ff in
+Insertion and skew are within their limits. ``make clock-report`` measures all of these, flat, at ss and ff in
 functional mode, and ``runs/clock_arrival.txt`` keeps its table.
 
 ``pclk`` enters on the north edge and is asynchronous to both. In shift mode
@@ -256,19 +256,19 @@ their views, so they count as the sign-off does.
      - Run
    * - ``edge_clk``
      - 15 and 3,027
-     - 4.502 and 4.478
-     - 1.722 and 1.704
-     - ``lv9``
+     - 4.772 and 4.715
+     - 1.830 and 1.794
+     - ``b11r``
    * - ``word_clk``
      - 3,061 and 8,409
-     - 4.229 and 4.442
-     - 1.596 and 1.676
-     - ``lv9``
+     - 4.471 and 4.635
+     - 1.685 and 1.749
+     - ``b11r``
    * - ``pclk``
      - 137 and 137
-     - 1.042 and 1.042
-     - 0.396 and 0.396
-     - ``lv9``
+     - 1.005 and 1.004
+     - 0.384 and 0.384
+     - ``b11r``
 
 .. list-table::
    :header-rows: 1
@@ -280,41 +280,41 @@ their views, so they count as the sign-off does.
      - shift ff
      - Run
    * - pad ports, setup, flat
-     - -0.310
-     - +2.021
-     - +11.097
-     - +13.438
-     - ``flat10``
+     - -0.021
+     - +2.178
+     - +11.362
+     - +13.601
+     - ``flat11``
    * - pad ports, hold, flat
-     - +0.717
-     - +0.161
-     - +0.930
-     - +0.197
-     - ``flat10``
+     - +0.704
+     - +0.155
+     - +0.897
+     - +0.187
+     - ``flat11``
    * - whole bank, setup, flat
-     - -0.310
-     - +2.021
-     - +11.097
-     - +13.438
-     - ``flat10``
+     - -0.021
+     - +2.178
+     - +11.362
+     - +13.601
+     - ``flat11``
    * - whole bank, hold, flat
-     - +0.374
-     - +0.034
-     - +0.024
-     - -0.044
-     - ``flat10``
+     - +0.333
+     - -0.014
+     - +0.000
+     - -0.047
+     - ``flat11``
    * - whole bank, setup, sign-off (group views, estimate)
-     - -0.310
-     - +2.014
-     - +11.059
-     - +13.411
-     - ``b10s``
+     - -0.015
+     - +2.162
+     - +11.179
+     - +13.523
+     - ``b11s``
    * - whole bank, hold, sign-off (group views, estimate)
-     - +0.447
-     - +0.037
-     - +0.138
-     - +0.012
-     - ``b10s``
+     - +0.334
+     - -0.014
+     - +0.176
+     - -0.014
+     - ``b11s``
 
 The group's budgets are derived from the bank's under Timing budgets in
 ``doc/spec.rst`` and are not locked. ``runs/port_budgets.txt`` lists every
@@ -623,27 +623,29 @@ with their causes.
    * - Limit
      - Figure
      - Run
-   * - clock skew across the bank, limit 0.7 ns
-     - 0.750 ns at ss, from one top edge flop of the north root at
-       5.097 ns; the top's word flops lie from 4.347 to 4.856 ns
-     - ``flat10``
    * - bank pad outputs at ss
-     - setup -0.310 ns at ``pad_o[24]``, whose top wire runs round SRAM 1,
-       and -0.069 ns at ``pad_t[7]``
-     - ``b10s``
+     - setup -0.015 ns at ``pad_t[23]``, whose top wire takes 0.919 ns
+       against the 0.8 ns of the budgets
+     - ``b11s``
+   * - bank hold at ff
+     - -0.014 ns at one scan input of the word divider
+       (``u_word_divider.count[0]``), in both modes
+     - ``b11s``
    * - shift-mode output hold at ``word_clk_out``, flat
-     - -0.044 ns at ff, counted from a mean over the groups' registers too;
+     - -0.047 ns at ff, counted from a mean over the groups' registers too;
        the bank's sign-off passes it
-     - ``flat10``
+     - ``flat11``
    * - slew on the top's wires
-     - 43 pins over 0.75 ns at ss, worst 1.793 ns at ``_5417_/C2``
-     - ``b10s``
+     - 43 pins over 0.75 ns at ss, worst 0.842 ns at ``_5962_/Y``
+     - ``b11s``
+   * - capacitance
+     - ``u_eye_ram3.g_macro.u_sram/dout0[7]`` drives 29.55 fF against
+       27.56 fF at ss
+     - ``b11s``
    * - register clock slew at tt, limit 150 ps
-     - 15 pins over, worst 424.84 ps at ``gate_enable$_DFF_P_/CLK``
-     - ``b10s``
-   * - antenna ratio
-     - 1 net over, ``group_rx_data[305]`` on met2 at 428 against 400
-     - ``b10s``
+     - 22 pins over, worst 178.05 ps at
+       ``u_cal_seq3.run_start[8]$_DFFE_PN0P_/CLK``
+     - ``b11s``
    * - delay-line reach at 32 taps
      - tap 31 about 4.3 ns behind tap 0 at ff, 0.78 of a DDR bit, so an eye
        centred beyond the line is set at the nearest end of its passing run
