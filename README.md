@@ -51,15 +51,15 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
 | Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.062 ns, hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `g10`, `g10s` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup -0.310 ns at `pad_o[24]` and -0.069 ns at `pad_t[7]` at ss, every other endpoint met; hold met in both modes at ss, tt and ff. Flat with the groups' netlists and SPEF: setup -0.310 ns at ss, hold +0.034 ns at ff in func mode and -0.044 ns at ff in shift mode at `word_clk_out` (listed in `signoff/pending`) | `b10r`, `b10s`, `flat10` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup -0.015 ns at `pad_t[23]` at ss, hold -0.014 ns at ff at one scan input of the word divider, every other endpoint met in both modes at ss, tt and ff. Flat with the groups' netlists and SPEF: setup -0.021 ns at ss, hold -0.014 ns at ff in func mode and -0.047 ns at ff in shift mode at `word_clk_out` (all listed in `signoff/pending`) | `b11r`, `b11s`, `flat11` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1`, `g8` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1`, `g8` |
 | Group utilization | 50% | 49.4% placed, 54.7% routed | `chk10` |
 | Channels between groups | at most 25 um | 24.52 um, all three | `chk10` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.097 ns at ss; skew 0.750 ns at ss (fails, from one top edge flop of the north root; the word flops span 0.509 ns) and 0.342 ns at ff (`runs/clock_report_b10.txt`) | `flat10` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.116 ns at ss and 0.036 ns at ff; `word_clk_out` 0.215 and 0.072 ns after the fabric port registers' mean (limit 0.3) | `flat10` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.866 ns at ss; skew 0.675 ns at ss and 0.267 ns at ff (`runs/clock_report_b11r.txt`) | `flat11` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.107 ns at ss and 0.034 ns at ff; `word_clk_out` 0.232 and 0.076 ns after the fabric port registers' mean (limit 0.3) | `flat11` |
 | Hold buffers | under 8% of cell area | group 1.12%; bank 2.06% (1,273 top and 4 x 251 group buffers, 22,567 of 1,094,406 um2) | `chk10` |
-| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% (VPWR) fed over its met5 pins, SRAMs at 5 mW each | `g10s`, `b10s` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% (VPWR) fed over its met5 pins, SRAMs at 5 mW each | `g10s`, `b11s` |
 | Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `scan1`, `b5` |
 | Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.25 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.336 ns (gate level, routed SDF) | `g7` |
 | Four-state reset | no control output unknown | none unknown after release (gate level) | `g7` |
