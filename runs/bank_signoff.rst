@@ -266,3 +266,20 @@ shift-mode output hold and the levels check now pass. Setup misses at two
 pad outputs, 43 pins miss the slew limit at ss, one net breaks the antenna
 rule, and 15 register clock pins miss the clock slew limit at tt. Causes,
 attempts and the figures before and after are in ``runs/bank_closure.rst``.
+
+Run b11s
+--------
+
+The route stage's database of ``b11`` (``b11r``, with the bank's ECO left
+out), run whole before its pending rows were brought up to date, gave
+SIGNOFF FAIL: 26 checks pass; antenna failed only because its pending row
+had nothing left under it; slack failed on a new hold miss at ff
+(-0.014 ns at ``u_word_divider.count[0]$_SDFF_PP0_/SCD``, in both modes) and
+showed the listed pad output as open at -0.015 ns (``pad_t[23]``);
+electrical failed on a new capacitance miss
+(``u_eye_ram3.g_macro.u_sram/dout0[7]``, 29.55 fF against 27.56 fF) and
+showed 43 slew pins, worst 0.842 ns, as open; clocks showed 22 register
+clock pins over 150 ps at tt, worst 178.05 ps, as open; record failed, since
+setup moved from the recorded -0.310 ns. The pending rows were then rewritten
+for these items, the antenna row removed, and the figures recorded. The
+causes and the attempts are in ``runs/bank_closure.rst``.
