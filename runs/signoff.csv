@@ -3,21 +3,21 @@ iob_bank,bench_rx_latency_cycles,3
 iob_bank,bench_rx_mbps,11519.1
 iob_bank,bench_tx_latency_cycles,3
 iob_bank,bench_tx_mbps,11519.1
-iob_bank,cell_area_um2,221960
+iob_bank,cell_area_um2,222518
 iob_bank,core_area_um2,3.74309e+06
 iob_bank,die_area_um2,3.84812e+06
 iob_bank,excepted_endpoints,536
 iob_bank,exceptions,15
-iob_bank,hold_slack_ns,-0.013751
+iob_bank,hold_slack_ns,0.022941
 iob_bank,max_delays_ns,61.111
 iob_bank,period_ns,11.111
-iob_bank,power_mw,89.3732
+iob_bank,power_mw,89.256
 iob_bank,rx_latency_spread_cycles,0
-iob_bank,setup_slack_ns,-0.01519
+iob_bank,setup_slack_ns,0.057764
 iob_bank,synth_cells,8035
 iob_bank,timed_endpoints,21178
 iob_bank,tx_latency_spread_cycles,0
-iob_bank,wire_length_um,1.55346e+06
+iob_bank,wire_length_um,1.562e+06
 iob_group,bench_rx_latency_cycles,3
 iob_group,bench_rx_mbps,11519.1
 iob_group,bench_tx_latency_cycles,3
