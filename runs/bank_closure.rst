@@ -299,3 +299,53 @@ placement and the clock report pass. The word gate's enable register,
 moved before the edge flops are clustered, now has its leaf beside it, and
 the one late edge flop of ``b10r`` (5.097 ns) is gone: the latest sink is a
 group register at 4.866 ns and the earliest an SRAM clock pin at 4.192 ns.
+
+Run r5
+------
+
+``make signoff`` from a clean clone at a634221, 8 threads, with the bank's
+ECO left out. The bank was built from synthesis, and its placement differs
+from that of ``b10`` and ``b11`` (the tree stage's ``T`` 4.717 against
+4.697 ns), so its figures differ from ``b11r``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``b11r``
+     - ``r5``
+   * - setup, worst mode and corner (sign-off)
+     - -0.015 ns at ``pad_t[23]``
+     - +0.058 ns
+   * - hold, worst mode and corner (sign-off)
+     - -0.014 ns at ff
+     - +0.023 ns at ff
+   * - slew pins over 0.75 ns at ss
+     - 43, worst 0.842 ns
+     - 88, worst 0.836 ns
+   * - SRAM output over its capacitance limit
+     - 29.55 fF against 27.56 fF
+     - 30.24 fF against 27.56 fF
+   * - register clock pins over 150 ps at tt
+     - 22, worst 178.05 ps
+     - 20, worst 212.81 ps
+   * - antenna nets
+     - none
+     - 1, at an SRAM address pin
+   * - clock skew at ss (flat)
+     - 0.675 ns
+     - 0.723 ns
+   * - flat shift hold at ff at ``word_clk_out``
+     - -0.047 ns
+     - -0.018 ns
+
+Every timing path of the bank now meets setup and hold at ss, tt and ff in
+both modes, in the sign-off and flat, apart from the shift-mode output hold
+at ``word_clk_out`` in flat timing. The open items are the ones that the
+ECO repaired on copies of ``b11``: slews and the capacitance left by the
+route stage's last diode rounds, the antenna net, and the word tiers, which
+stay 0.24 ns under the groups' registers once extracted and set both the
+skew (the earliest sink is a top word flop at 4.129 ns) and the flat output
+hold at ``word_clk_out``. Not built: the crossing-net placement plan of
+``runs/crossing_b9.rst``, and an ECO that holds the trunk wires while it
+routes the changed nets.

@@ -22,26 +22,28 @@ integration notes are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been cut. The
-group is: its whole `signoff run` gives SIGNOFF PASS, with setup met by
-+0.062 ns and hold by +0.031 ns in both modes at ss, tt and ff (`g10s`,
-reproduced from a clean checkout in `r5`), on pad registers that stand on
-clock trees of their own (`runs/group_pad_clock.rst`). The bank's whole
-`signoff run` in the clean `make signoff` of `r5` is OPEN, not passed: every
-item that fails is listed in `signoff/pending` with its figure and cause.
-They are small but real: one pad output misses setup at ss by 0.015 ns, one
-scan input of the word divider misses hold at ff by 0.014 ns, 43 pins
-exceed the slew limit at ss by up to 0.092 ns, one SRAM output drives
-1.99 fF over its limit, and 22 register clock pins exceed 150 ps of clock
-slew at tt (worst 178 ps). Flat timing also misses the shift-mode output
-hold at `word_clk_out` at ff by 0.047 ns. These are what the bank's ECO
-would repair; it cleared the slews and the hold on copies, but on the routed
-bank its detailed router cut or rerouted the clock trunks, so it is left
+final run is `r5`: `make signoff` from a clean checkout at 8 threads (commit
+a634221; the sign-off runs repeated at ca3d6b1, whose changes are the
+pending rows and the recorded figures only). The group gives SIGNOFF PASS
+there, with setup met by +0.062 ns and hold by +0.031 ns in both modes at
+ss, tt and ff, as in `g10s`; its pad registers stand on clock trees of their
+own (`runs/group_pad_clock.rst`). The bank's whole `signoff run` meets setup
+(+0.058 ns) and hold (+0.023 ns) in both modes at ss, tt and ff, LVS, DRC,
+IR drop, power, routing, placement, crossings, the bench and equivalence,
+and is OPEN on the items listed in `signoff/pending` with their figures and
+causes: 88 pins over the slew limit at ss by up to 0.086 ns, on nets that
+the last antenna diodes loaded; one SRAM output 2.7 fF over its capacitance
+limit; 20 register clock pins over 150 ps of clock slew at tt (worst
+213 ps); one net over the antenna ratio. Our own checks pass (scan flush,
+four-state reset, delay line, layout targets, SRAM read) apart from two:
+flat timing misses the shift-mode output hold at `word_clk_out` at ff by
+0.018 ns, and the clock report reads 0.723 ns of skew at ss against
+0.7 ns. These are what the bank's timing ECO repairs; on the routed bank
+its detailed router cut or rerouted the clock trunks, so the ECO is left
 out and the route stage's database goes to GDS (`runs/bank_closure.rst`,
-three attempts). LVS, DRC, antennas, IR drop, power, routing, placement,
-crossings, the bench, equivalence and the clock report (skew 0.675 ns at ss)
-pass. A repeater at the corner of each pad wire over an SRAM took the worst
-pad output from -0.310 ns (`b10s`) to -0.015 ns. The RTL is frozen (see
-below).
+three attempts). A repeater at the corner of each pad wire over an SRAM
+took the worst pad output from -0.310 ns (`b10s`) to +0.058 ns of setup
+for the whole bank. The RTL is frozen (see below).
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -50,20 +52,20 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.062 ns, hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `g10`, `g10s` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup -0.015 ns at `pad_t[23]` at ss, hold -0.014 ns at ff at one scan input of the word divider, every other endpoint met in both modes at ss, tt and ff. Flat with the groups' netlists and SPEF: setup -0.021 ns at ss, hold -0.014 ns at ff in func mode and -0.047 ns at ff in shift mode at `word_clk_out` (all listed in `signoff/pending`) | `b11r`, `b11s`, `flat11` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.062 ns, hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `g10s`, `r5` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.058 ns and hold +0.023 ns, both modes at ss, tt and ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.007 ns at ss and hold +0.023 ns at ff in func mode; shift mode hold -0.018 ns at ff at `word_clk_out` (listed in `signoff/pending`) | `r5` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1`, `g8` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1`, `g8` |
-| Group utilization | 50% | 49.4% placed, 54.7% routed | `chk10` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `chk10` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.866 ns at ss; skew 0.675 ns at ss and 0.267 ns at ff (`runs/clock_report_b11r.txt`) | `flat11` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.107 ns at ss and 0.034 ns at ff; `word_clk_out` 0.232 and 0.076 ns after the fabric port registers' mean (limit 0.3) | `flat11` |
-| Hold buffers | under 8% of cell area | group 1.12%; bank 2.06% (1,273 top and 4 x 251 group buffers, 22,567 of 1,094,406 um2) | `chk10` |
-| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% (VPWR) fed over its met5 pins, SRAMs at 5 mW each | `g10s`, `b11s` |
+| Group utilization | 50% | 49.4% placed, 54.7% routed | `r5` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r5` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.852 ns at ss; skew 0.723 ns at ss (fails: earliest top word flop 4.129 ns, latest group register 4.852 ns) and 0.297 ns at ff (`runs/clock_report_r5.txt`) | `r5` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.116 ns at ss and 0.037 ns at ff; `word_clk_out` 0.261 and 0.088 ns after the fabric port registers' mean (limit 0.3) | `r5` |
+| Hold buffers | under 8% of cell area | group 1.12%; bank 2.09% (1,312 top and 4 x 251 group buffers, 22,957 of 1,096,136 um2) | `r5` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% (VPWR) fed over its met5 pins, SRAMs at 5 mW each | `g10s`, `r5` |
 | Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `scan1`, `b5` |
 | Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.25 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.336 ns (gate level, routed SDF) | `g7` |
 | Four-state reset | no control output unknown | none unknown after release (gate level) | `g7` |
-| SRAM read setup at ss | positive, an estimate | +7.096 ns on the routed bank, worst of the eight read ports | `chk10` |
+| SRAM read setup at ss | positive, an estimate | +7.866 ns on the routed bank, worst of the eight read ports | `r5` |
 | Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `mut2`, `g8` |
 | Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `g8`, `cov2` |
 
