@@ -11,18 +11,18 @@ registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
 The bank is not signed off. Every figure below names the run that made it,
-and ``runs/runs.csv`` lists each run with its commit. Run ``b11r`` is the
-current routed bank (the route stage's database, since the bank's ECO is
-left out), ``b11s`` its whole sign-off run, ``flat11`` the flat timing and
-clock report on it, and ``r5`` the ``make signoff`` from a clean checkout
-that rebuilt both levels on the same flow. Run ``g10s`` is the group's whole
-sign-off run, which passes. Some tables below still give the figures of the
-earlier bank ``b9`` (runs ``b9s``, ``lv9``, ``chk8``) and say so in their run
-column. The reports in ``runs/`` (``port_budgets.txt``,
-``clock_arrival.txt``, ``flat_timing.txt``, ``ir_power.txt`` and
-``physical.txt``), which the hand-off folder carries, name the run that they
-were generated from. Figures that rest on the groups' timing views or on the
-SRAMs' typical-only view are estimates and are marked so.
+and ``runs/runs.csv`` lists each run with its commit. Run ``r5`` is the
+current routed bank, built by ``make signoff`` from a clean checkout with
+the bank's ECO left out, and ``r5s`` the bank's whole sign-off run on it
+(SIGNOFF OPEN with its pending rows). Run ``g10s`` is the group's whole
+sign-off run, which passes and which ``r5`` reproduced. The counted
+registers come from run ``b11r``, the same flow on an earlier placement,
+and some tables still give the figures of the earlier bank ``b9`` (runs
+``b9s``, ``lv9``, ``chk8``); each says so in its run column. The reports in
+``runs/`` (``port_budgets.txt``, ``clock_arrival.txt``, ``flat_timing.txt``,
+``ir_power.txt`` and ``physical.txt``), which the hand-off folder carries,
+are generated from ``r5``. Figures that rest on the groups' timing views or
+on the SRAMs' typical-only view are estimates and are marked so.
 
 Hand-off folder
 ---------------
@@ -140,52 +140,53 @@ of the ``fab_`` ports against ``word_clk_out`` at the pin.
      - Limit
      - Run
    * - ``T``, the groups' I/O registers
-     - 4.759
-     - 1.813
+     - 4.736
+     - 1.807
      -
-     - ``flat11``
+     - ``r5``
    * - I/O registers, farthest from ``T``
-     - 0.107
-     - 0.034
+     - 0.116
+     - 0.037
      - 0.15
-     - ``flat11``
+     - ``r5``
    * - group clock pins
-     - 2.210 to 2.245
-     - 0.847 to 0.861
+     - 2.186 to 2.226
+     - 0.841 to 0.857
      -
-     - ``flat11``
+     - ``r5``
    * - SRAM clock pins (estimate)
-     - 4.192 to 4.815
-     - 1.580 to 1.806
+     - 4.229 to 4.706
+     - 1.590 to 1.767
      -
-     - ``flat11``
+     - ``r5``
    * - every sink of both clocks
-     - 4.191 to 4.866
-     - 1.580 to 1.847
+     - 4.129 to 4.852
+     - 1.547 to 1.844
      - 6.0 insertion
-     - ``flat11``
+     - ``r5``
    * - skew across the bank
-     - 0.675
-     - 0.267
+     - 0.723
+     - 0.297
      - 0.7
-     - ``flat11``
+     - ``r5``
    * - fabric port registers, mean
-     - 4.477
-     - 1.687
+     - 4.525
+     - 1.704
      -
-     - ``flat11``
+     - ``r5``
    * - ``word_clk_out`` at the port
-     - 4.709
-     - 1.764
+     - 4.787
+     - 1.792
      -
-     - ``flat11``
+     - ``r5``
    * - ``word_clk_out`` after the fabric registers' mean
-     - 0.232
-     - 0.076
+     - 0.261
+     - 0.088
      - 0.3
-     - ``flat11``
+     - ``r5``
 
-Insertion and skew are within their limits. ``make clock-report`` measures all of these, flat, at ss and ff in
+The skew misses its limit at ss, from the earliest top word flop (see
+`Known limits`_). ``make clock-report`` measures all of these, flat, at ss and ff in
 functional mode, and ``runs/clock_arrival.txt`` keeps its table.
 
 ``pclk`` enters on the north edge and is asynchronous to both. In shift mode
@@ -280,41 +281,41 @@ their views, so they count as the sign-off does.
      - shift ff
      - Run
    * - pad ports, setup, flat
-     - -0.021
-     - +2.178
-     - +11.362
-     - +13.601
-     - ``flat11``
+     - +0.007
+     - +2.168
+     - +11.419
+     - +13.612
+     - ``r5``
    * - pad ports, hold, flat
-     - +0.704
-     - +0.155
-     - +0.897
-     - +0.187
-     - ``flat11``
+     - +0.718
+     - +0.157
+     - +0.920
+     - +0.192
+     - ``r5``
    * - whole bank, setup, flat
-     - -0.021
-     - +2.178
-     - +11.362
-     - +13.601
-     - ``flat11``
+     - +0.007
+     - +2.168
+     - +11.419
+     - +13.612
+     - ``r5``
    * - whole bank, hold, flat
-     - +0.333
-     - -0.014
-     - +0.000
-     - -0.047
-     - ``flat11``
+     - +0.402
+     - +0.023
+     - +0.086
+     - -0.018
+     - ``r5``
    * - whole bank, setup, sign-off (group views, estimate)
-     - -0.015
-     - +2.162
-     - +11.179
-     - +13.523
-     - ``b11s``
+     - +0.058
+     - +2.175
+     - +11.275
+     - +13.543
+     - ``r5s``
    * - whole bank, hold, sign-off (group views, estimate)
-     - +0.334
-     - -0.014
-     - +0.176
-     - -0.014
-     - ``b11s``
+     - +0.402
+     - +0.023
+     - +0.226
+     - +0.023
+     - ``r5s``
 
 The group's budgets are derived from the bank's under Timing budgets in
 ``doc/spec.rst`` and are not locked. ``runs/port_budgets.txt`` lists every
@@ -623,29 +624,29 @@ with their causes.
    * - Limit
      - Figure
      - Run
-   * - bank pad outputs at ss
-     - setup -0.015 ns at ``pad_t[23]``, whose top wire takes 0.919 ns
-       against the 0.8 ns of the budgets
-     - ``b11s``
-   * - bank hold at ff
-     - -0.014 ns at one scan input of the word divider
-       (``u_word_divider.count[0]``), in both modes
-     - ``b11s``
+   * - clock skew across the bank, limit 0.7 ns
+     - 0.723 ns at ss, from the earliest top word flop at 4.129 ns to the
+       latest group register at 4.852 ns
+     - ``r5``
    * - shift-mode output hold at ``word_clk_out``, flat
-     - -0.047 ns at ff, counted from a mean over the groups' registers too;
+     - -0.018 ns at ff, counted from a mean over the groups' registers too;
        the bank's sign-off passes it
-     - ``flat11``
+     - ``r5``
    * - slew on the top's wires
-     - 43 pins over 0.75 ns at ss, worst 0.842 ns at ``_5962_/Y``
-     - ``b11s``
+     - 88 pins over 0.75 ns at ss, worst 0.836 ns, on nets loaded by
+       antenna diodes
+     - ``r5s``
    * - capacitance
-     - ``u_eye_ram3.g_macro.u_sram/dout0[7]`` drives 29.55 fF against
+     - ``u_eye_ram1.g_macro.u_sram/dout0[5]`` drives 30.24 fF against
        27.56 fF at ss
-     - ``b11s``
+     - ``r5s``
    * - register clock slew at tt, limit 150 ps
-     - 22 pins over, worst 178.05 ps at
-       ``u_cal_seq3.run_start[8]$_DFFE_PN0P_/CLK``
-     - ``b11s``
+     - 20 pins over, worst 212.81 ps at ``cal_err_sel[7]$_DFFE_PN0P_/CLK``
+     - ``r5s``
+   * - antenna ratio
+     - 1 net over, ``net12160`` on met3 at
+       ``u_eye_ram3.g_macro.u_sram/addr1[3]``, 12,131 against 9,225
+     - ``r5s``
    * - delay-line reach at 32 taps
      - tap 31 about 4.3 ns behind tap 0 at ff, 0.78 of a DDR bit, so an eye
        centred beyond the line is set at the nearest end of its passing run
