@@ -198,9 +198,8 @@ the word open.
        and checks the word clock (run ``bench1``); the gating checks pass at
        ss, tt and ff in the group's whole run (runs ``g10s`` and ``r5``). At
        the bank the sign-off lists no separate gating item; setup and hold,
-       which time the gate's enable, pass in both modes at every corner
-       apart from one pad output at ss and one scan input of the word
-       divider at ff (run ``r5``), neither on the gate's enable
+       which time the gate's enable, pass in both modes at ss, tt and ff
+       (run ``r5``)
    * - S5
      - ``word_clk_out`` has no defined phase against the registers that the
        fabric budgets count from, so ``fab_tx_data`` could be taken a cycle
@@ -209,13 +208,13 @@ the word open.
      - The specification places its edge at the port within 0.3 ns of the
        fabric port registers' mean arrival at ss and ff, and the flow aims
        it 0.2 ns after that mean at ss.
-     - The ``word_clk_out`` entry of the clock report: 0.232 ns after the
-       fabric port registers' mean at ss and 0.076 ns at ff (run ``r5``),
+     - The ``word_clk_out`` entry of the clock report: 0.261 ns after the
+       fabric port registers' mean at ss and 0.088 ns at ff (run ``r5``),
        and the bank's shift-mode output hold passes (run ``r5``). Flat
        timing, which counts that hold from a mean over the groups' registers
-       too, misses it by 0.047 ns at ff, since the top's word tiers came
-       0.25 ns under the groups' registers once extracted and the bank's ECO
-       that would move them is left out, so the row stays open
+       too, misses it by 0.018 ns at ff, since the top's word tiers stay
+       about 0.24 ns under the groups' registers once extracted and the
+       bank's ECO that would move them is left out, so the row stays open
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.
@@ -223,6 +222,6 @@ the word open.
      - Case analysis moved to the select pins of the delay cells.
      - Setup and hold in both modes at ss and ff, with the tap registers'
        paths timed: the group passes in both modes at ss, tt and ff (runs
-       ``g10s`` and ``r5``); at the bank setup misses at one pad output by
-       0.015 ns and hold at one scan input of the word divider by 0.014 ns
-       at ff (run ``r5``), so the bank is open
+       ``g10s`` and ``r5``), and the bank meets setup and hold in both
+       modes at ss, tt and ff in its sign-off (run ``r5``); flat timing
+       misses only the shift-mode output hold at ``word_clk_out`` (row S5)
