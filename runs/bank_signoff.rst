@@ -283,3 +283,16 @@ clock pins over 150 ps at tt, worst 178.05 ps, as open; record failed, since
 setup moved from the recorded -0.310 ns. The pending rows were then rewritten
 for these items, the antenna row removed, and the figures recorded. The
 causes and the attempts are in ``runs/bank_closure.rst``.
+
+Run r5s
+-------
+
+The bank of the clean run ``r5``, signed off with pending rows written for
+it and its figures recorded: SIGNOFF OPEN, 27 checks pass, the record check
+among them; open are electrical (88 slew pins at ss, worst 0.836 ns, and one
+SRAM output at 30.24 fF against 27.56 fF), clocks (20 register clock pins
+over 150 ps at tt, worst 212.81 ps) and antenna (one net at an SRAM address
+pin, 12,131 against 9,225). Setup (+0.058 ns) and hold (+0.023 ns) pass in
+both modes at ss, tt and ff. The first sign-off run of ``r5``, inside its
+``make signoff``, read the pending rows of ``b11r`` and failed on them: the
+two slack rows had nothing left under them, and the antenna net was new.
