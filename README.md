@@ -23,7 +23,7 @@ integration notes are `doc/integration.rst`.
 
 The design is **not signed off**, and release 1.0 has not been cut. The
 final run is `r5`: `make signoff` from a clean checkout at 8 threads (commit
-a634221; the sign-off runs repeated at ca3d6b1, whose changes are the
+a634221; the bank's sign-off run repeated at ca3d6b1, whose changes are the
 pending rows and the recorded figures only). The group gives SIGNOFF PASS
 there, with setup met by +0.062 ns and hold by +0.031 ns in both modes at
 ss, tt and ff, as in `g10s`; its pad registers stand on clock trees of their
