@@ -165,17 +165,16 @@ $$($(1)_dir)/5_route.odb: $$($(1)_dir)/4_cts.odb $$($(1)_dir)/.stamps/route
 # at ff and the rest at ss, each routing only the nets that it changed
 $$($(1)_dir)/.stamps/eco: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/eco.tcl flow/scripts/eco_rounds.sh \
-	  flow/scripts/report.tcl $$(if $$($(1)_balance)$$($(1)_eco_clock),flow/scripts/clock_procs.tcl flow/$(2)/clock_balance.tcl) \
+	  flow/scripts/eco_route.py flow/scripts/eco_splice.py flow/scripts/eco_load.tcl flow/scripts/clock_procs.tcl \
+	  flow/scripts/report.tcl $$(if $$($(1)_balance)$$($(1)_eco_clock),flow/$(2)/clock_balance.tcl) \
 	  $$(wildcard flow/$(2)/pad_clock.tcl) \
 	  $$($(1)_sdc) constraints/common.tcl, \
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); \
 	  $$(call settings_section,flow/$(2)/settings.tcl,ECO); $$(openroad_version);)
 
-# A level that leaves the ECO out takes the route stage's database as it is.
 $$($(1)_dir)/5_eco.odb: $$($(1)_dir)/5_route.odb $$($(1)_dir)/.stamps/eco
-	$$(if $$($(1)_eco_skip),cp $$< $$@ && echo "5_eco: left out at $(2) and the route stage's database taken as it is", \
-	  $$($(1)_session) OPENROAD=$$(OPENROAD) ECO_CLOCK=$$(if $$($(1)_balance)$$($(1)_eco_clock),1,0) \
-	  bash flow/scripts/eco_rounds.sh)
+	$$($(1)_session) OPENROAD=$$(OPENROAD) ECO_CLOCK=$$(if $$($(1)_balance)$$($(1)_eco_clock),1,0) \
+	  bash flow/scripts/eco_rounds.sh
 
 $$($(1)_dir)/.stamps/final: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open.tcl flow/scripts/finish.tcl flow/scripts/report.tcl \
@@ -247,14 +246,11 @@ bank_floorplan_inputs = $(group_views_dir)/iob_group.lef
 bank_place_inputs = $(filter %.lib,$(group_views))
 bank_sdc = constraints/iob_bank.func.sdc
 bank_balance := 1
-# The bank's ECO is left out. In a new session on the routed bank the
-# detailed router routed the trunk nets on their double width and spacing
-# rule again around the changed nets and cut them short (trunk_root_clk kept
-# 20 of 458 um, run b11), and with the rule taken off first it rerouted them
-# as plain nets, moved the top's edge flops that the pad budgets count from
-# by up to 0.28 ns, and did not converge on the setup step's 158 nets (2,065
-# violations after four passes). See runs/bank_closure.rst.
-bank_eco_skip := 1
+# The bank's ECO routes its nets around the fixed wires of every other net
+# (eco_hold_wires in its settings). Routed in the ECO session itself, the
+# trunks on their wide rule were cut short (run b11), and without the rule
+# they were rerouted and moved the top's edge flops by up to 0.28 ns. See
+# runs/bank_closure.rst.
 bank_macro_gds = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
   $(group_dir)/6_final.gds
 $(eval $(call level_rules,bank,iob_bank))

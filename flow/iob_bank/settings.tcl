@@ -107,9 +107,27 @@ set word_clk_out_lag_ns 0.2
 set eco_setup_margin_ns 0.03
 set eco_hold_margin_ns 0.02
 # The ECO pads the top's early clock leaves, by their extracted arrival, to
-# within this window of the bank's latest sink, which keeps 0.15 ns of the
-# 0.7 ns skew limit.
-set eco_clock_window_ns 0.55
+# within this window of the bank's latest sink. A leaf less than half a pad
+# (0.09 ns) under the window is left, so the skew comes to 0.59 ns at most,
+# which keeps 0.1 ns of the 0.7 ns limit. At 0.55 ns the earliest top sink
+# stayed 0.636 ns under the latest (run b13).
+set eco_clock_window_ns 0.5
+# The detailed router moves neighbours and trunks around the nets that it
+# routes (runs b10e to b12), so the ECO routes its nets around the fixed
+# wires of the ruled trunk nets and of every other net, in a scratch session
+# of its own.
+set eco_hold_wires 1
+# A buffer ahead of a tier's root reroutes the trunk nets on their wide
+# rule, and the nets in their way had to be routed afresh again and again
+# (20 to 156 nets in three attempts, run b13), so only leaves are padded.
+set eco_balance_roots 0
+# A clock leaf whose sinks see more than this slew at ss on the flow's
+# extraction hands its sinks beyond the reach to a buffer of its own. The
+# flow's extraction reads the leaf that failed sign-off's 0.15 ns limit at
+# tt (0.33 ns at ss in sign-off) at 0.45 ns, and the next leaves, which pass
+# sign-off, at 0.31 ns and under (run b13).
+set eco_clock_slew_ns 0.35
+set eco_leaf_reach_um 100
 
 # Routing
 set route_setup_margin_ns 0.1

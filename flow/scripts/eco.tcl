@@ -2,12 +2,15 @@
 #
 # A fast session repairs hold, a slow session slew, capacitance, setup and
 # hold. Each places only the cells that it adds or resizes, and routes only
-# the nets on their pins. The parasitics come from the SPEF of the stage's
-# report session: a database written in a session that ran the extractor
-# lost the router's patches (run b7, 599 met3 minimum-area errors) and then
-# stopped the router with DRT-1010 on untouched nets (run b8).
+# the nets on their pins, in this session or, where the level holds its
+# trunk wires (eco_hold_wires), in a scratch session of its own. The
+# parasitics come from the SPEF of the stage's report session: a database
+# written in a session that ran the extractor lost the router's patches
+# (run b7, 599 met3 minimum-area errors) and then stopped the router with
+# DRT-1010 on untouched nets (run b8).
 
 source flow/scripts/open_corner.tcl
+source flow/scripts/clock_procs.tcl
 set source_stage $::env(SOURCE_STAGE)
 set stage $::env(STAGE)
 read_db $out_dir/$source_stage.odb
@@ -82,8 +85,55 @@ if {$step eq "clock"} {
   }
   set balance_rounds 1
   set balance_prefix $stage
-  set balance_word_tiers 1
+  set balance_word_tiers [expr {![info exists eco_balance_roots] || $eco_balance_roots}]
   source $clock_balance_tcl
+
+  # Clock leaves over the slew target
+  # The tree builder can hang a far sink on a leaf of distant registers: in
+  # run r5 SRAM 3's second clock pin sat 350 um from the sequencer leaf that
+  # drives it, and that leaf's 21 registers saw 0.33 ns of clock slew at ss
+  # in sign-off. The far sinks of such a leaf get a buffer of their own
+  # beside the leaf, which drives the long wire in its place. A copy of the
+  # leaf on the leaf's own input net instead hung the wire on the route
+  # stage's clkbuf_2 pad ahead of the leaf, whose slew rose to 0.98 ns
+  # (run b13).
+  if {[info exists eco_clock_slew_ns]} {
+    set slow_leaves [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $eco_clock_slew_ns} {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      if {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]] && [string match clkbuf_* [get_full_name $cell]]} {
+        dict set slow_leaves [get_full_name $cell] $slew
+      } else {
+        puts [format "Clock slew %.3f ns at %s, driven by %s, which is no leaf of the tree builder" \
+          $slew [get_full_name $pin] [get_full_name $cell]]
+      }
+    }
+    set split 0
+    dict for {leaf slew} $slow_leaves {
+      set place [box_centre [[$block findInst $leaf] getBBox]]
+      lassign $place leaf_x leaf_y
+      set far {}
+      foreach pin [driven_pins [get_nets -of_objects [get_pins $leaf/X]]] {
+        lassign [pin_centre $pin] x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $eco_leaf_reach_um} {
+          lappend far $pin
+        }
+      }
+      if {![llength $far]} {
+        puts [format "Clock leaf %s: slew %.3f ns with no sink beyond %.0f um, left as it is" $leaf $slew $eco_leaf_reach_um]
+        continue
+      }
+      set name ${stage}_far[incr split]
+      add_buffer [get_property [get_cells $leaf] ref_name] $name $place $far
+      puts [format "Clock leaf %s: slew %.3f ns, %d sinks beyond %.0f um moved to %s" \
+        $leaf $slew [llength $far] $eco_leaf_reach_um $name]
+    }
+  }
 } elseif {$corner eq "fast"} {
   if {[sta::worst_slack -min] < $eco_hold_margin_ns} {
     repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization $max_utilization
@@ -97,6 +147,30 @@ if {$step eq "clock"} {
     set wire_limit [expr {[info exists route_max_wire_length_um] ? "-max_wire_length $route_max_wire_length_um" : ""}]
     repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
   }
+
+  # Macro outputs over their capacitance limit
+  # repair_design leaves a net that an SRAM output drives as it is
+  # (u_eye_ram1's dout0[5] at 30.24 fF against 27.56 fF in sign-off, run
+  # r5), so such a net gets a buffer at the macro's pin.
+  if {[sta::max_capacitance_violation_count] > 0} {
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators
+    set violators [utl::teeStringEnd]
+    set buffered 0
+    foreach line [split $violators \n] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] \
+        -location [pin_centre $pin] -buffer_name ${stage}_macro[incr buffered] -net_name ${stage}_macro${buffered}_net
+      puts "ECO at $corner: $name over its capacitance limit, buffered by ${stage}_macro$buffered"
+    }
+  }
+
   if {[sta::worst_slack -max] < $eco_setup_margin_ns || [sta::worst_slack -min] < 0.0} {
     # Rebuffering builds its trees from global routes, which the routed
     # database does not hold for every pin (RSZ-0074), so setup is mended by
@@ -122,8 +196,24 @@ proc changed_cells {} {
 set changed [changed_cells]
 puts "ECO at $corner: [llength $changed] cells new or resized: $changed"
 
+# Nets over the antenna ratio are routed again where the level holds the
+# other wires, so that the route's diode rounds reach them.
+set hold_wires [expr {[info exists eco_hold_wires] && $eco_hold_wires}]
+set antenna_nets {}
+if {$hold_wires && [check_antennas -report_file $reports.antennas_before.txt]} {
+  set channel [open $reports.antennas_before.txt r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name] && [$block findNet $name] ne "NULL"} {
+      lappend antenna_nets $name
+    }
+  }
+  close $channel
+  lappend ::reroute_nets {*}$antenna_nets
+  puts "ECO at $corner: [llength $antenna_nets] nets over the antenna ratio: $antenna_nets"
+}
+
 # A repair that gains nothing is not worth a route.
-set gained [expr {$step eq "clock" || $electrical > [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+set gained [expr {$step eq "clock" || [llength $antenna_nets] || $electrical > [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   || [sta::worst_slack -max] >= $routed_setup + 0.005 \
   || ($routed_hold < $eco_hold_margin_ns && [sta::worst_slack -min] >= $routed_hold + 0.002)}]
 if {!$gained || (![llength $changed] && ![llength $::reroute_nets])} {
@@ -238,6 +328,30 @@ proc unroute {nets} {
 }
 unroute [dict values $nets]
 puts "ECO at $corner: [dict size $nets] nets to route"
+
+# Where the level holds its trunk wires, the nets are routed in a scratch
+# session of their own (eco_route.py) and spliced back (eco_splice.py,
+# eco_load.tcl). This session leaves its DEF, the list of nets to route and
+# the supply rules, which a DEF does not keep.
+if {$hold_wires} {
+  write_def $out_dir/$stage.held.def
+  set channel [open $out_dir/$stage.route_nets w]
+  puts $channel [join [dict keys $nets] \n]
+  close $channel
+  set channel [open $out_dir/$stage.connect.tcl w]
+  foreach rule [$block getGlobalConnects] {
+    if {[$rule getRegion] ne "NULL"} {
+      error "ECO at $corner: a supply rule by region is not carried through the DEF"
+    }
+    puts $channel [list add_global_connection -net [[$rule getNet] getName] \
+      -inst_pattern [$rule getInstPattern] -pin_pattern [$rule getPinPattern]]
+  }
+  close $channel
+  set channel [open $out_dir/$stage.changed w]
+  puts $channel [concat $changed $::reroute_nets]
+  close $channel
+  exit
+}
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 
 # In a new session on the routed bank the router finds no access point at

@@ -22,6 +22,32 @@ run() {
   echo "$name $(( $(date +%s) - start )) s" | tee -a "$level_dir/reports/runtime.txt"
 }
 
+# The ECO's nets routed around the held wires. An attempt that ends with
+# code 3 has added held nets in the router's way to the list, and the next
+# starts again from the DEF with them.
+route_attempt() {
+  local stage=$1 attempt status log
+  for attempt in 1 2 3 4 5 6 7 8; do
+    log=$level_dir/logs/${stage}_route$attempt.log
+    echo "${stage}_route$attempt: eco_route.py"
+    set +e
+    STAGE=$stage ECO_ROUTE_ATTEMPT=$attempt "${OPENROAD:-openroad}" -no_init -exit -python flow/scripts/eco_route.py \
+      > "$log" 2>&1
+    status=$?
+    set -e
+    grep '^eco_route:' "$log" | cut -c1-200
+    if [ $status = 0 ]; then
+      return 0
+    fi
+    if [ $status != 3 ]; then
+      tail -40 "$log"
+      exit 1
+    fi
+  done
+  echo "${stage}: the held nets in the router's way still grew after $attempt attempts"
+  exit 1
+}
+
 # One ECO step: its corner, and whether it changed anything
 # $1 step (clock, fast or slow), $2 stage name, then further environment
 eco_step() {
@@ -32,12 +58,20 @@ eco_step() {
     corner=slow
     eco_kind=clock
   fi
-  rm -f "$level_dir/$stage.changed" "$level_dir/$stage.odb"
+  rm -f "$level_dir/$stage".{changed,odb,held.def,routed.def,def,route_nets,held_nets,connect.tcl}
   run "$stage" CORNER=$corner ECO_STEP=$eco_kind "$@" SOURCE_STAGE=$source_stage STAGE=$stage \
     "${OPENROAD:-openroad}" -no_init -exit flow/scripts/eco.tcl
   if [ ! -f "$level_dir/$stage.changed" ]; then
     echo "$stage: no record of the changed cells"
     exit 1
+  fi
+
+  # Route around the held wires, where the level holds them
+  if [ -f "$level_dir/$stage.held.def" ]; then
+    route_attempt $stage
+    run "${stage}_splice" python3 flow/scripts/eco_splice.py "$level_dir/$stage.held.def" \
+      "$level_dir/$stage.routed.def" "$level_dir/$stage.held_nets" "$level_dir/$stage.def"
+    run "${stage}_load" STAGE=$stage "${OPENROAD:-openroad}" -no_init -exit flow/scripts/eco_load.tcl
   fi
   [ -s "$level_dir/$stage.changed" ]
 }

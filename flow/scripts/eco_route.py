@@ -1,0 +1,245 @@
+# ECO route around the held wires, in a scratch session read from DEF
+#
+# In a session on the routed database the detailed router rerouted the
+# clock trunks on their wide rule around the ECO's nets and cut them short
+# (run b11). Here the nets with a non-default rule become special nets,
+# whose shapes the router keeps as they are, and the ECO's nets are routed
+# around them and around the other nets' wires, which stay as they are,
+# since the global router makes guides only for unrouted nets (633 guides
+# for the 20 nets of the first step of run b13). Where a violation stays,
+# the nets in its way are routed afresh in a new attempt. eco_splice.py
+# puts the special nets back as plain nets. The session reads the DEF, as
+# the sign-off tool's notes on closing report the router crashing on nets
+# made special in a session read from a database.
+#
+# Holding every net as a special net gave phantom violations at held vias
+# and wire ends, and the nets to release grew from 20 to 375 in three
+# attempts (run b13).
+
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+level = os.environ["LEVEL"]
+stage = os.environ["STAGE"]
+out_dir = os.path.join(os.environ["BUILD_DIR"], level)
+reports = os.path.join(out_dir, "reports", stage)
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source flow/platform.tcl")
+tcl(f"source flow/{level}/settings.tcl")
+tcl(f"set_thread_count {os.environ['THREADS']}")
+
+# Views and the ECO's database
+tcl("read_lef $tech_lef")
+tcl("read_lef $cell_lef")
+tcl("if {[info exists macro_lefs]} { foreach lef $macro_lefs { read_lef $lef } }")
+tcl(f"read_def {out_dir}/{stage}.held.def")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+with open(f"{out_dir}/{stage}.route_nets") as listing:
+    route_names = set(listing.read().split())
+missing = [name for name in route_names if block.findNet(name) is None]
+if missing:
+    sys.exit(f"eco_route: {len(missing)} listed nets are not in the DEF, such as {missing[0]}")
+
+
+# Held nets
+def hold(net):
+    wire = net.getWire()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    count = 0
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                # The router extends a held segment by half its width at
+                # each end once more, so the segment goes in without the
+                # extension that the path shape already has. Held as it was,
+                # every held wire end came 0.07 um nearer its neighbour on
+                # met1 (run b13).
+                box = shape.getBox()
+                x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+                half = min(x1 - x0, y1 - y0) // 2
+                if x1 - x0 > y1 - y0:
+                    x0, x1 = x0 + half, x1 - half
+                elif y1 - y0 > x1 - x0:
+                    y0, y1 = y0 + half, y1 - half
+                odb.dbSBox_create(swire, shape.getTechLayer(), x0, y0, x1, y1, "NONE")
+            count += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return count
+
+
+# A listed net that still has wires, one released by an earlier attempt,
+# is routed afresh.
+held = []
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() not in ("SIGNAL", "CLOCK") or net.getWire() is None:
+        continue
+    if net.getName() in route_names:
+        odb.dbWire_destroy(net.getWire())
+    elif net.getNonDefaultRule() is not None:
+        shapes += hold(net)
+        held.append(net.getName())
+started = time.time()
+
+
+def log(message):
+    print(f"eco_route: {message} ({time.time() - started:.0f} s)", flush=True)
+
+
+log(f"{len(held)} nets held with {shapes} shapes, {len(route_names)} nets to route")
+with open(f"{out_dir}/{stage}.held_nets", "w") as listing:
+    listing.write("\n".join(held) + "\n")
+
+
+tcl("set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]")
+tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
+# Held wires leave the router less room than a whole route, and the
+# violations that it cannot mend stay after about ten passes (13 after the
+# eighth pass and 23 after the thirtieth in the first ECO step of run b13),
+# so each attempt stops early and releases the held nets around them.
+iterations = int(tcl("expr {[info exists eco_route_iterations] ? $eco_route_iterations : 12}"))
+drc_report = f"{reports}.drc.rpt"
+
+
+def nets_in_the_way(margin_um):
+    """Nets that the routed nets could not pass, from the router's report.
+
+    The router moves no net that it has no guide for, so every net with
+    wires is fixed to it, held or not. Besides the nets named in a
+    violation, signal nets with wires near any violation count, within a
+    margin that grows with each attempt.
+    """
+    found = set()
+    near = []
+    with open(drc_report) as report:
+        sources = []
+        for line in report:
+            line = line.strip()
+            if line.startswith("srcs:"):
+                sources = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+            elif line.startswith("bbox"):
+                found.update(name for name in sources if name not in route_names and block.findNet(name) is not None
+                             and block.findNet(name).getSigType() in ("SIGNAL", "CLOCK"))
+                numbers = [float(number) for number in re.findall(r"-?\d+\.?\d*", line.split("on Layer")[0])]
+                near.append([int(round(number * dbu)) for number in numbers[:4]])
+    margin = int(margin_um * dbu)
+
+    def close(box):
+        return any(box.xMin() < x1 + margin and box.xMax() > x0 - margin and
+                   box.yMin() < y1 + margin and box.yMax() > y0 - margin for x0, y0, x1, y1 in near)
+
+    # Clock nets count only where a violation names them, since a rerouted
+    # tree net moves every sink below it.
+    for net in block.getNets():
+        name = net.getName()
+        if name in route_names or name in found or net.getSigType() != "SIGNAL":
+            continue
+        if net.isSpecial():
+            if any(close(box) for swire in net.getSWires() for box in swire.getWires()):
+                found.add(name)
+        elif net.getWire() is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            hit = False
+            while not hit and paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    if close(path_shape.shape.getBox()):
+                        hit = True
+                        break
+            if hit:
+                found.add(name)
+    return found
+
+
+def detailed_route():
+    """Routes the unrouted nets and repairs; the router's log on a stop."""
+    return tcl(
+        "utl::teeStringBegin\n"
+        f"set failed [catch {{detailed_route -output_drc {drc_report} -droute_end_iter {iterations} -verbose 1}} message]\n"
+        "set route_log [utl::teeStringEnd]\n"
+        "if {$failed} { return \"failed $message\\n$route_log\" }\n"
+        "return ok")
+
+
+# A route that ends with a held net among its violations, or that stops at
+# a pin without access (DRT-1231), adds that net to the list, and the session
+# ends with code 3 for the next attempt to start again from the DEF. Nets
+# released within the session got no guides from the global router, and
+# the router then stopped (DRT-0218).
+attempt = int(os.environ.get("ECO_ROUTE_ATTEMPT", "1"))
+
+
+def route_clean(label):
+    result = detailed_route()
+    released = set()
+    if result != "ok":
+        found = re.search(r"DRT-1231\] Pin (\S+) does not have access point", result)
+        if not found:
+            sys.exit("eco_route: the router stopped: " + result.splitlines()[0])
+        pin = found.group(1)
+        inst = block.findInst(pin[: pin.rindex("/")])
+        iterm = inst.findITerm(pin[pin.rindex("/") + 1 :]) if inst else None
+        if iterm is None or iterm.getNet() is None or iterm.getNet().getName() in route_names:
+            sys.exit(f"eco_route: the router stopped at {pin}, whose net it routes afresh already")
+        released.add(iterm.getNet().getName())
+        violations = -1
+    else:
+        violations = int(tcl("detailed_route_num_drvs"))
+        if violations:
+            released = nets_in_the_way(1.0 * attempt)
+    log(f"{label}: {violations} violations, {len(released)} nets in the way to route afresh")
+    if result == "ok" and violations == 0:
+        return
+    if not released:
+        sys.exit(f"eco_route: {violations} violations left, with no net in their way to route afresh")
+    with open(f"{out_dir}/{stage}.route_nets", "w") as listing:
+        listing.write("\n".join(sorted(route_names | released)) + "\n")
+    log(f"attempt {attempt} ends; the next routes {len(released)} more nets: {' '.join(sorted(released))}")
+    sys.exit(3)
+
+
+tcl(f"global_route -congestion_report_file {reports}.congestion.rpt -allow_congestion")
+route_clean("ECO nets")
+
+# Diodes where a new route breaks the antenna rule, each round with its own
+# route
+for round in range(1, 4):
+    if int(tcl("check_antennas")) == 0:
+        break
+    tcl("repair_antennas $diode_cell -ratio_margin 30")
+    route_clean(f"antenna round {round}")
+tcl(f"check_antennas -report_file {reports}.antennas.txt")
+
+# Every routed net must have come out with wires.
+unrouted = [name for name in sorted(route_names)
+            if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+if unrouted:
+    sys.exit(f"eco_route: {len(unrouted)} nets left without wires, such as {unrouted[0]}")
+
+with open(f"{out_dir}/{stage}.route_nets", "w") as listing:
+    listing.write("\n".join(sorted(route_names)) + "\n")
+with open(f"{out_dir}/{stage}.held_nets", "w") as listing:
+    listing.write("\n".join(held) + "\n")
+tcl(f"write_def {out_dir}/{stage}.routed.def")
