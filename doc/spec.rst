@@ -663,9 +663,9 @@ round, or a clock delay cell (0.9 ns) where a whole one fits. The 0.25 ns
 left under the 0.7 ns limit is for detailed routing and extraction.
 
 The ECO on the routed database then starts with a clock step at ss. It pads
-the top's leaves once more by their extracted arrival to within 0.55 ns of
-the bank's latest sink. The 0.15 ns left under the limit is margin for the
-extraction of sign-off.
+the top's leaves once more by their extracted arrival to within 0.5 ns of
+the bank's latest sink, which leaves the top's sinks within 0.59 ns of it.
+The 0.1 ns left under the limit is margin for the extraction of sign-off.
 
 SRAM clock pins are taken off the word tree before clock tree synthesis and
 connected afterwards to a net of the south word trunk chosen so that the
@@ -712,29 +712,32 @@ copy of ``b10`` two nets went so and the third route ended clean. Routing
 every net again instead took the south word trunk on a detour (8,343 um
 against 1,980 um, run ``b10e``).
 
-The bank leaves the ECO out, and its route stage's database goes to fill
-and GDS as it is. In a new session on the routed bank the detailed router
-routes the trunk nets on their wide rule again around the nets that it
-changes and cuts some short (``trunk_root_clk`` kept 20 of its 458 um in run
-``b11``, and the next step stopped with DRT-0206). With the rule taken off
-first, it routes the 17 former trunk nets again as plain nets, within 2% of
-their length, but that moved the top's edge flops that the pad budgets count
-from by up to 0.28 ns (pad outputs -0.293 ns at ss), and the setup step's
-route of 158 nets did not converge (2,065 violations after four passes).
-The clock step below is written for the bank and was run only on copies.
+On the bank the ECO's nets are routed in a scratch session read from the
+DEF (``flow/scripts/eco_route.py``). The nets with a non-default rule, the
+clock trunks and the roots of the trees, become special nets there, whose
+shapes the router keeps as they are, and every other net keeps its wires,
+since the global router makes guides only for unrouted nets. Where a
+violation stays after twelve passes, the nets named in it and the signal
+nets within a micron of it (two in a second attempt, and so on) are routed
+afresh in a new attempt from the DEF. ``eco_splice.py`` then puts the
+special nets back as plain nets, with their rule, and ``eco_load.tcl``
+reads the database from that DEF. Routed in the ECO's own session, the
+trunk nets were rerouted on their wide rule around the changed nets and
+some were cut short (``trunk_root_clk`` kept 20 of its 458 um in run
+``b11``). Holding every net as a special net left the router no room at
+cramped pins (run ``b13``).
 
 The group's clock step sets the pad-register roots again on the extraction
-and is undone if it costs setup or hold. The bank's clock step first brings
-each word tier (the south and the north trunk) and each of the top's edge
-roots (whose flops are the registers that the pad budgets count from) to
-the mean arrival of the groups' registers, one ``clkbuf_2`` ahead of the
-root a round, and pads early leaves only in a round that left the roots
-alone. The groups'
-mean is the arrival at each group's clock pin plus the mean insertion of
-its registers at that pin's clock slew, from a table that the group's view
-session writes beside each timing view (``iob_group_ss.insertion``), since
-the view itself gives only the insertion's range. Extracted after routing,
-the north tier came 0.24 ns earlier than on the global route in ``b10r``.
+and is undone if it costs setup or hold. The bank's clock step pads the
+top's early leaves by their extracted arrival to within 0.5 ns of the
+bank's latest sink, one ``clkbuf_2`` a round, and a leaf less than half a
+pad under that floor is left, so the top's sinks end within 0.59 ns of the
+latest. It does not buffer ahead of the word tiers' roots, since that
+reroutes the ruled trunk nets. A leaf whose sinks see more than 0.35 ns of
+clock slew at ss on the flow's extraction hands its sinks beyond 100 um to
+a buffer of the same size beside it, which then drives the long wire. The
+slow step also buffers an SRAM output that is over its capacitance limit at
+the pin, which the electrical repair leaves as it is.
 
 Power
 -----

@@ -349,3 +349,52 @@ skew (the earliest sink is a top word flop at 4.129 ns) and the flat output
 hold at ``word_clk_out``. Not built: the crossing-net placement plan of
 ``runs/crossing_b9.rst``, and an ECO that holds the trunk wires while it
 routes the changed nets.
+
+Run b13: an ECO that holds the trunk wires
+------------------------------------------
+
+``b13`` ran the ECO on a copy of ``r5``'s routed bank, whose route stage
+``r6`` repeats exactly. The ECO's nets are routed in a scratch session read
+from the DEF, in which held nets are special nets that the router keeps as
+they are (``flow/scripts/eco_route.py``), and the held nets are put back as
+plain nets afterwards (``eco_splice.py``, ``eco_load.tcl``). Where a
+violation stays, the nets in its way are routed afresh in a new attempt
+from the DEF. The first trials, each on the clock step's 10 to 20 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held as special nets
+     - Result
+   * - every routed net
+     - violations at cramped pins that the router could not mend; the nets
+       to route afresh grew from 20 to 90 and 375 in three attempts
+   * - clock nets only
+     - 964 spacing violations between held vias and plain wires that had
+       been clean
+   * - clock nets only, vias as their layer shapes
+     - 4,314 violations
+   * - nets with a non-default rule (55 trunk and root nets)
+     - 9 violations, four of them at held wire ends
+   * - the same, held segments without their end extension
+     - 5 violations, none at a held net; clean in the second attempt
+
+The held segments' violations showed the router extending a special
+segment by half its width at each end once more: a trunk wire end read
+0.07 um nearer its neighbour than it lies (1037.37 against 1037.44 um at
+``top_edge_north_clk``). Held segments now go in without that extension.
+The router keeps every other net's wires as they are, since the global
+router makes guides only for unrouted nets (633 guides for the first
+step's 20 nets), so the nets named in a violation and the signal nets
+within a micron of it (two in the second attempt) are routed afresh.
+
+With every net held, the clock step's buffer ahead of each word tier's root
+rerouted the trunk nets of that tier, and the nets in their way grew from
+20 to 64 and 156 in three attempts, so the bank's ECO pads leaves only. The
+root step was not tried again with only the ruled nets held. A leaf that the tree
+builder stretched to a far sink, SRAM 3's second clock pin 350 um from a
+sequencer leaf, first got a copy of its buffer at the far sink on the
+leaf's input net. That net is the output of the route stage's ``clkbuf_2``
+pad, whose slew then rose to 0.98 ns, and hold at ss missed by 0.024 ns
+inside the sequencer's chain. The far sinks now get a buffer beside the
+leaf, which drives the long wire instead of the leaf.

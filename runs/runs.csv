@@ -50,3 +50,4 @@ flat11,a634221,iob_bank,flat timing and clock report,-0.021,-0.021,-0.047,,,,"b1
 r5,a634221,both,make signoff from a clean clone,0.058,,0.023,0,0,222518,"THREADS=8 from a clean clone at a634221 (bank ECO left out; sign-off steps read the checkout fast-forwarded to c03aae4, records and pending rows only): group SIGNOFF PASS (setup +0.062 ns, hold +0.031 ns, as g10s); bank SIGNOFF FAIL against the b11r pending rows (slack passes, +0.058 and +0.023 ns; new antenna net); own checks pass apart from flat (shift hold -0.018 ns at ff at word_clk_out) and the clock report (skew 0.723 ns at ss); SRAM read +7.866 ns; hold buffers 2.09% bank, 1.12% group"
 r5s,ca3d6b1,iob_bank,signoff whole run on r5,0.058,,0.023,,0,222518,"r5's bank with pending rows for r5 and its figures recorded (signoff run --record): open electrical (88 slew pins at ss, worst 0.836 ns; SRAM1 dout0[5] 30.24 fF against 27.56), clocks (20 pins over 150 ps at tt, worst 212.81 ps), antenna (net12160 at SRAM3 addr1[3], 12131 against 9225); IR 0.039%, power 89.3 mW"
 h5,6cf49b1,both,hand-off,,,,,,,"make handoff RUN=r5 on the databases of r5: 37 files with MANIFEST (tree clean); the 12 standalone SDCs (2 levels, 2 modes, 3 corners) time as the flow does within 0.005 ns in a fresh sta session"
+b13,069cd3b,iob_bank,ECO on a copy of r5's route (stopped in the slow step),0.055,0.000,0.022,,,,"ECO routed around held wires in a scratch session from DEF: every net held, nets in the way grew 20 to 90 to 375; clock nets held, 964 and 4314 violations; ruled nets held with segment ends trimmed, clock step clean in the second attempt; clock step alone: setup +0.055 ns at ss, hold +0.022 ns at ff, word sinks 4.188 to 4.703 ns at ss (4.129 to 4.706 on r5's route); slow step 30, 2 and 1 violations in three attempts, stopped for r6"

@@ -118,8 +118,9 @@ set eco_clock_window_ns 0.5
 # of its own.
 set eco_hold_wires 1
 # A buffer ahead of a tier's root reroutes the trunk nets on their wide
-# rule, and the nets in their way had to be routed afresh again and again
-# (20 to 156 nets in three attempts, run b13), so only leaves are padded.
+# rule. With every net held, the nets in their way had to be routed afresh
+# again and again (20 to 156 nets in three attempts, run b13), so only
+# leaves are padded.
 set eco_balance_roots 0
 # A clock leaf whose sinks see more than this slew at ss on the flow's
 # extraction hands its sinks beyond the reach to a buffer of its own. The

@@ -1,9 +1,10 @@
 #!/bin/bash
 # ECO rounds on the routed database: clock leaves at ss where the level
 # balances its clocks, hold at ff, then the rest at ss, until a round changes
-# nothing or three rounds have run. A session that changes
-# something is reported at both corners, which writes the SPEF that the next
-# session reads.
+# nothing or three rounds have run. A session that changes something is
+# reported at both corners, which writes the SPEF that the next session
+# reads. Where the level holds its trunk wires, each step's nets are routed
+# in scratch sessions and spliced back before the report.
 set -eo pipefail
 
 level_dir=$BUILD_DIR/$LEVEL
