@@ -116,7 +116,7 @@ tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_ad
 # Held wires leave the router less room than a whole route, and the
 # violations that it cannot mend stay after about ten passes (13 after the
 # eighth pass and 23 after the thirtieth in the first ECO step of run b13),
-# so each attempt stops early and releases the held nets around them.
+# so each attempt stops early and routes the nets around them afresh.
 iterations = int(tcl("expr {[info exists eco_route_iterations] ? $eco_route_iterations : 12}"))
 drc_report = f"{reports}.drc.rpt"
 
@@ -225,11 +225,11 @@ route_clean("ECO nets")
 
 # Diodes where a new route breaks the antenna rule, each round with its own
 # route
-for round in range(1, 4):
+for antenna_round in range(1, 4):
     if int(tcl("check_antennas")) == 0:
         break
     tcl("repair_antennas $diode_cell -ratio_margin 30")
-    route_clean(f"antenna round {round}")
+    route_clean(f"antenna round {antenna_round}")
 tcl(f"check_antennas -report_file {reports}.antennas.txt")
 
 # Every routed net must have come out with wires.
