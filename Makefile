@@ -167,7 +167,7 @@ $$($(1)_dir)/.stamps/eco: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/eco.tcl flow/scripts/eco_rounds.sh \
 	  flow/scripts/eco_route.py flow/scripts/eco_splice.py flow/scripts/eco_load.tcl flow/scripts/clock_procs.tcl \
 	  flow/scripts/report.tcl $$(if $$($(1)_balance)$$($(1)_eco_clock),flow/$(2)/clock_balance.tcl) \
-	  $$(wildcard flow/$(2)/pad_clock.tcl) \
+	  $$(wildcard flow/$(2)/pad_clock.tcl flow/$(2)/eco_clock.tcl) \
 	  $$($(1)_sdc) constraints/common.tcl, \
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); \
 	  $$(call settings_section,flow/$(2)/settings.tcl,ECO); $$(openroad_version);)

@@ -129,6 +129,14 @@ set eco_balance_roots 0
 # sign-off, at 0.31 ns and under (run b13).
 set eco_clock_slew_ns 0.35
 set eco_leaf_reach_um 100
+# word_clk_out is aimed this far after the later of the fabric port
+# registers' mean and the mean of every edge register, and kept inside the
+# forwarded-clock window after the first. At 0.261 ns after the fabric mean
+# at ss, 0.032 ns after every register's mean at ff, the shift-mode output
+# hold missed by 0.018 ns (run r5).
+set eco_clock_tcl flow/iob_bank/eco_clock.tcl
+set eco_forward_lag_ns 0.2
+set eco_forward_window_ns 0.3
 
 # Routing
 set route_setup_margin_ns 0.1

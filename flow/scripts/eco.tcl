@@ -134,6 +134,11 @@ if {$step eq "clock"} {
         $leaf $slew [llength $far] $eco_leaf_reach_um $name]
     }
   }
+
+  # Level's own clock work on the extraction
+  if {[info exists eco_clock_tcl]} {
+    source $eco_clock_tcl
+  }
 } elseif {$corner eq "fast"} {
   if {[sta::worst_slack -min] < $eco_hold_margin_ns} {
     repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization $max_utilization
