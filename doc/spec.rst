@@ -739,6 +739,16 @@ a buffer of the same size beside it, which then drives the long wire. The
 slow step also buffers an SRAM output that is over its capacitance limit at
 the pin, which the electrical repair leaves as it is.
 
+The leaf pads lift the top's registers but not ``word_clk_out``, so the
+bank's clock step also aims the forwarded edge 0.2 ns after the later of two
+means at ss: the fabric port registers', and that of every edge register of
+the bank, the groups' counted by their views (pin arrival plus the mean
+register insertion of the view's table). Flat timing in shift mode counts
+the port's output hold from the second. While the edge lies more than half
+a step under its aim, and a step keeps it within 0.3 ns of the fabric
+registers' mean, a ``clkbuf_2`` goes between the port's buffer and the port,
+one a round, which leaves the trunk nets as they are.
+
 Power
 -----
 

@@ -17,6 +17,23 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 set reports $report_dir/5_route
 
+# Tree builder's wire rules
+# With them the global router stopped inside the electrical repair's
+# incremental routing on the group's register root (GRT-0183, heap
+# underflow on clknet_0_edge_clk_regs, run r7, twice alike), so a level can
+# route its tree on the default rule. The bank's own trunk rule stays.
+if {[info exists route_clear_tree_rules] && $route_clear_tree_rules} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Tree builder's wire rules taken off $cleared nets"
+}
+
 # Planned repeaters on the level's long I/O wires, where the level has them
 if {[info exists route_pad_paths_tcl]} {
   source $route_pad_paths_tcl
