@@ -147,10 +147,23 @@ if {$step eq "clock"} {
   # In run b9 most of the slew misses were this repair's clkbuf_1 repeaters,
   # each left with 0.5 to 0.75 mm of wire, so the weakest buffers are left
   # out here.
+  # The repair is undone where it costs setup below the margin. In run r7
+  # a repeater for a tap-0 output at 0.750 ns of slew took 0.14 ns from the
+  # group's pad input path, and sizing won back only part of it.
   if {$electrical > 0} {
     set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1}
     set wire_limit [expr {[info exists route_max_wire_length_um] ? "-max_wire_length $route_max_wire_length_um" : ""}]
+    set electrical_setup [sta::worst_slack -max]
+    odb::dbDatabase_beginEco $block
     repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
+    odb::dbDatabase_endEco $block
+    set repaired_setup [sta::worst_slack -max]
+    if {$repaired_setup < min($electrical_setup, $eco_setup_margin_ns) - 0.005} {
+      odb::dbDatabase_undoEco $block
+      puts [format "ECO at %s: electrical repair undone, setup WNS %.3f ns after it against %.3f ns, now %.3f ns with %d slew and %d capacitance violations" \
+        $corner $repaired_setup $electrical_setup [sta::worst_slack -max] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    }
   }
 
   # Macro outputs over their capacitance limit

@@ -115,8 +115,9 @@ Flow targets, each stage saved as a database under `build/LEVEL/`:
 
 Each level runs synthesis, floorplan, power grid, placement, scan stitching,
 clock tree with hold repair at ff and setup repair at ss, routing, a timing
-ECO on the routed database (the group only: the bank's is left out, see
-`runs/bank_closure.rst`), fill and GDS. Our own checks, each with a
+ECO on the routed database, fill and GDS. The bank's ECO routes its nets in
+a scratch session around the fixed wires of every other net, with the
+ruled clock trunks held as special nets (`runs/bank_closure.rst`). Our own checks, each with a
 `-selftest` target that feeds it a damaged input, are `check-scan`,
 `check-scan-bank`, `check-reset-x`, `check-delay-line-sim`,
 `check-delay-line-sta`, `check-layout`, `check-sram-read`, `check-flat`,
