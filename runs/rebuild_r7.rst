@@ -1,0 +1,87 @@
+Run r7: the rebuild on a new machine
+====================================
+
+``r7`` is a rebuild of both levels from a clean clone at 8 threads on a new
+machine, whose OpenROAD reports the same version (26Q2) as before. The
+clone started at f98625f and was fast-forwarded to each of the three fixes
+below before the stage that the fix changes had run, so every stage ran
+once on the inputs of commit 8d8dcec. Synthesis gave the same 17,555 cells
+a group, but placement and everything after it differ from ``r5``, so the
+group's closure of ``g10`` and ``r5`` did not carry over.
+
+Group route: GRT-0183
+---------------------
+
+The route stage stopped twice alike in the electrical repair, which routes
+its changes incrementally::
+
+    [ERROR GRT-0183] Net clknet_0_edge_clk_regs: heap underflow during 3D maze routing.
+
+The net is the root of the group's register tree, which the tree builder
+gives a non-default rule (``CTS_NDR_1``), as it does 22 other root and pad
+root nets. With those rules taken off before the global route
+(``route_clear_tree_rules`` in the group's settings), the stage ran through.
+The bank keeps its own trunk rule and was not changed.
+
+Group ECO: the electrical repair
+--------------------------------
+
+Routed and extracted, the group missed setup by 0.082 ns at ss. The ECO's
+clock step took that to -0.043 ns, and its slow step then mended three slew
+pins at 0.750 ns, the tap-0 return cell of pin 15's receive line and the two
+capture flops that it drives, with a ``buf_2`` repeater on that pad input
+path::
+
+    Routed at slow: setup WNS -0.043 ns TNS -0.093 ns, hold WNS 0.224 ns TNS 0.000 ns, 3 slew and 0 capacitance violations
+    Repaired at slow: setup WNS -0.184 ns TNS -0.184 ns, hold WNS 0.224 ns TNS 0.000 ns, 0 slew and 0 capacitance violations
+
+Sizing won back part of it, and the ECO ended at -0.097 ns. The slow step
+now runs its electrical repair inside an ODB ECO journal and undoes it when
+setup falls below the lower of the margin and the routed figure. The delay
+cells are kept at their size by the wrapper, so the repair has no other move
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, flow figures at ss (hold at ff)
+     - setup
+     - hold
+     - slew pins over 0.75 ns
+   * - routed
+     - -0.082 ns
+     - +0.027 ns
+     - 3
+   * - ECO with the repair kept
+     - -0.097 ns
+     - +0.062 ns
+     - 0
+   * - ECO with the repair undone (``r7``)
+     - -0.023 ns at ``pad_t[8]``
+     - +0.062 ns
+     - 3, at 0.76 ns
+
+The worst path launches from the falling-edge tristate register of pin 8,
+whose root the clock step could set no nearer than 0.038 ns after its aim,
+and its tap-0 return cell, a ``mux2i_1``, drives the output buffer 24 um
+away at 0.399 ns of slew. The slew pins have the same cell at their root:
+pin 15's receive tap-0 return cell drives its two capture registers, one of
+them 61 um away among pin 14's cells. The wrapper keeps the delay cells at
+their size, so neither repair can touch the driver. The pad registers
+spread over 0.158 ns at ss against the plan's 0.15 ns.
+
+A scratch session on a copy of ``r7``'s ECO database then swapped the 48
+tap-0 return cells, which end every line, to ``mux2i_2``, legalised them
+with every other cell locked, and routed their 176 nets again. This keeps
+every tap's added delay, since the last stage is common to all taps. The
+slew pins went, and setup came to -0.006 ns at ``pad_t[13]``, whose return
+cell now drives the output buffer at 0.343 ns of slew behind a ``mux2i_1``
+forward cell (hold +0.061 ns at ff, no routing violation). It is not part
+of the flow yet: a stronger pair for tap 0 belongs in the delay line's
+mapping, with the delay-line checks run again, and the bank would read new
+views.
+
+After an undo the session's timing is no longer that of the extraction,
+since the nets that the repair touched lose their annotation. In the third
+round the slow step read +0.037 ns after the undo with no cell changed, and
+the step rightly changed nothing.
