@@ -196,10 +196,10 @@ the word open.
        ``edge_clk``.
      - Bench run ``resets`` asserts core reset at several edge-clock offsets
        and checks the word clock (run ``bench1``); the gating checks pass at
-       ss, tt and ff in the group's whole run (runs ``g10s`` and ``r5``). At
-       the bank the sign-off lists no separate gating item; setup and hold,
-       which time the gate's enable, pass in both modes at ss, tt and ff
-       (run ``r5``)
+       ss, tt and ff in the group's whole run (runs ``g10s``, ``r5`` and
+       ``r7``). At the bank the sign-off lists no separate gating item;
+       setup and hold, which time the gate's enable, pass in both modes at
+       ss, tt and ff (run ``r5``)
    * - S5
      - ``word_clk_out`` has no defined phase against the registers that the
        fabric budgets count from, so ``fab_tx_data`` could be taken a cycle
@@ -213,8 +213,11 @@ the word open.
        and the bank's shift-mode output hold passes (run ``r5``). Flat
        timing, which counts that hold from a mean over the groups' registers
        too, misses it by 0.018 ns at ff, since the top's word tiers stay
-       about 0.24 ns under the groups' registers once extracted and the
-       bank's ECO that would move them is left out, so the row stays open
+       about 0.24 ns under the groups' registers once extracted, so the row
+       stays open. In run ``r7`` the ECO's clock step read the port 0.297 ns
+       after the fabric registers' mean and 0.114 ns after every edge
+       register's mean at ss, and the 0.3 ns window left no room to move it
+       later
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.
@@ -222,6 +225,8 @@ the word open.
      - Case analysis moved to the select pins of the delay cells.
      - Setup and hold in both modes at ss and ff, with the tap registers'
        paths timed: the group passes in both modes at ss, tt and ff (runs
-       ``g10s`` and ``r5``), and the bank meets setup and hold in both
-       modes at ss, tt and ff in its sign-off (run ``r5``); flat timing
+       ``g10s`` and ``r5``) and misses only output setup at ``pad_t[8]``
+       by 0.022 ns at ss in run ``r7``, at a tap-0 cell, and the bank meets
+       setup and hold in both modes at ss, tt and ff in its sign-off (run
+       ``r5``); flat timing
        misses only the shift-mode output hold at ``word_clk_out`` (row S5)

@@ -85,3 +85,65 @@ After an undo the session's timing is no longer that of the extraction,
 since the nets that the repair touched lose their annotation. In the third
 round the slow step read +0.037 ns after the undo with no cell changed, and
 the step rightly changed nothing.
+
+Bank
+----
+
+The bank was placed, clocked and routed on the views of ``r7``'s group. Its
+route stage took 77 minutes, four detailed routes with the three diode
+rounds, and ended without routing violations. The route stage's own figures
+on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, flow figures
+     - route stage
+     - after the ECO's first clock step
+   * - setup at ss
+     - -0.104 ns at ``pad_t[24]``, from ``u_group1``
+     - -0.055 ns
+   * - hold at ff
+     - +0.016 ns
+     - +0.012 ns
+   * - slew pins over 0.75 ns at ss
+     - 75, worst 2.34 ns
+     - 75
+   * - drivers over their capacitance limit at ss
+     - 2, ``place8492`` at 0.57 pF against 0.50 pF
+     - 2
+   * - top word flops at ss
+     - 4.201 to 4.839 ns
+     - 4.299 to 4.833 ns
+
+The worst slews are on one net: a placement repeater over its capacitance
+limit drives three antenna diodes and three gates at 2.34 ns. The electrical
+repair of the route stage works on the global route, before the diode
+rounds, and the ECO's slow step is where these are mended.
+
+The ECO's clock step padded one leaf, split one far sink off a slow leaf,
+and measured the forwarded clock::
+
+    Forwarded clock: word_clk_out 4.790 ns, fabric port registers' mean 4.493 ns (1856), edge registers' mean 4.676 ns (3088 top, 2088 a group), aim 4.876 ns, ceiling 4.793 ns
+    Forwarded clock: within half a step of its aim, left as it is
+
+The edge registers' mean lies 0.183 ns above the fabric port registers'
+mean, so a port 0.2 ns after the first would be 0.383 ns after the second,
+over the forwarded-clock window of 0.3 ns. At 0.114 ns after every edge
+register's mean at ss the port is expected about 0.04 ns after it at ff,
+which the flat shift-mode output hold needs 0.05 ns for. With the top's
+word tree 0.18 ns under the groups' registers on average, the two aims
+cannot both be met by placing the port alone.
+
+The ECO stopped in its hold step. The router refused the guides after the
+diode round of the second route attempt::
+
+    [INFO GRT-0015] Inserted 22 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The scratch session routes its first global route with
+``-allow_congestion``, since the held wires leave some congestion, but the
+diode repair routed its own changes without it and marked the guides
+congested. The repair now takes ``-allow_congestion`` too. With the ECO
+stopped, the bank has no final database in this run, and no sign-off or
+own check of the bank ran on it.

@@ -224,11 +224,13 @@ tcl(f"global_route -congestion_report_file {reports}.congestion.rpt -allow_conge
 route_clean("ECO nets")
 
 # Diodes where a new route breaks the antenna rule, each round with its own
-# route
+# route. The repair's own global route must accept the congestion that the
+# held wires leave, as the first one does, or the router refuses its guides
+# (DRT-0352, run r7).
 for antenna_round in range(1, 4):
     if int(tcl("check_antennas")) == 0:
         break
-    tcl("repair_antennas $diode_cell -ratio_margin 30")
+    tcl("repair_antennas $diode_cell -ratio_margin 30 -allow_congestion")
     route_clean(f"antenna round {antenna_round}")
 tcl(f"check_antennas -report_file {reports}.antennas.txt")
 

@@ -21,29 +21,35 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been cut. The
-final run is `r5`: `make signoff` from a clean checkout at 8 threads (commit
-a634221; the bank's sign-off run repeated at ca3d6b1, whose changes are the
-pending rows and the recorded figures only). The group gives SIGNOFF PASS
-there, with setup met by +0.062 ns and hold by +0.031 ns in both modes at
-ss, tt and ff, as in `g10s`; its pad registers stand on clock trees of their
-own (`runs/group_pad_clock.rst`). The bank's whole `signoff run` meets setup
-(+0.058 ns) and hold (+0.023 ns) in both modes at ss, tt and ff, LVS, DRC,
-IR drop, power, routing, placement, crossings, the bench and equivalence,
-and is OPEN on the items listed in `signoff/pending` with their figures and
-causes: 88 pins over the slew limit at ss by up to 0.086 ns, on nets that
-the last antenna diodes loaded; one SRAM output 2.7 fF over its capacitance
-limit; 20 register clock pins over 150 ps of clock slew at tt (worst
-213 ps); one net over the antenna ratio. Our own checks pass (scan flush,
-four-state reset, delay line, layout targets, SRAM read) apart from two:
-flat timing misses the shift-mode output hold at `word_clk_out` at ff by
-0.018 ns, and the clock report reads 0.723 ns of skew at ss against
-0.7 ns. These are what the bank's timing ECO repairs; on the routed bank
-its detailed router cut or rerouted the clock trunks, so the ECO is left
-out and the route stage's database goes to GDS (`runs/bank_closure.rst`,
-three attempts). A repeater at the corner of each pad wire over an SRAM
-took the worst pad output from -0.310 ns (`b10s`) to +0.058 ns of setup
-for the whole bank. The RTL is frozen (see below).
+The design is **not signed off**, and release 1.0 has not been cut.
+
+The latest run is `r7` (`runs/rebuild_r7.rst`), a rebuild from a clean
+clone at 8 threads on a new machine, with the stages' inputs of commit
+8d8dcec. Synthesis came out as before, but placement and everything after it
+differ from the earlier runs, and the group no longer closes. Its whole
+`signoff run` is OPEN (commit 91e6bbe) on two items that `signoff/pending`
+lists with their cause: output setup at `pad_t[8]` misses by 0.022 ns at
+ss, and three pins at pin 15's receive tap 0 see 0.756 ns of slew against
+0.75 ns. Both sit at the tap-0 return cell, a `mux2i_1` that the delay-cell
+wrapper keeps at its size. Every other check of the group passes, hold
+included, as do our own checks on it (scan flush, four-state reset, delay
+line in STA and simulation). A trial with that cell as `mux2i_2` cleared
+the slew and left -0.006 ns. The bank of `r7` was routed, with setup
+-0.104 ns at ss and 75 slew pins on the route stage's extraction, and its
+ECO stopped in the hold step (DRT-0352, mended since), so the bank has no
+final database or sign-off from this machine.
+
+The last complete run of both levels is `r5`, on the previous machine:
+`make signoff` from a clean checkout at commit a634221, with the bank's ECO
+left out. Its group gave SIGNOFF PASS (setup +0.062 ns, hold +0.031 ns).
+Its bank met setup (+0.058 ns) and hold (+0.023 ns) in both modes at ss,
+tt and ff, LVS, DRC, IR drop, power, routing, placement, crossings, the
+bench and equivalence, and stayed OPEN on 88 slew pins at ss (worst
+0.836 ns), one SRAM output over its capacitance limit, 20 register clock
+pins over 150 ps of clock slew at tt and one antenna net. Flat timing
+missed the shift-mode output hold at `word_clk_out` by 0.018 ns at ff, and
+the clock report read 0.723 ns of skew at ss. The bank's figures in the
+table below are from `r5`.
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -52,7 +58,7 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.062 ns, hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `g10s`, `r5` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup -0.022 ns at `pad_t[8]` at ss (OPEN); in run `r5`, on the previous machine, setup +0.062 ns and hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `r7`, `r5` |
 | Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.058 ns and hold +0.023 ns, both modes at ss, tt and ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.007 ns at ss and hold +0.023 ns at ff in func mode; shift mode hold -0.018 ns at ff at `word_clk_out` (listed in `signoff/pending`) | `r5` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1`, `g8` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1`, `g8` |
