@@ -58,7 +58,7 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup -0.022 ns at `pad_t[8]` at ss (OPEN); in run `r5`, on the previous machine, setup +0.062 ns and hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `r7`, `r5` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup -0.022 ns at `pad_t[8]` at ss, hold +0.061 ns, both modes at ss, tt and ff (OPEN, recorded in `runs/signoff.csv`); in run `r5`, on the previous machine, setup +0.062 ns and hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `r7`, `r5` |
 | Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.058 ns and hold +0.023 ns, both modes at ss, tt and ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.007 ns at ss and hold +0.023 ns at ff in func mode; shift mode hold -0.018 ns at ff at `word_clk_out` (listed in `signoff/pending`) | `r5` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1`, `g8` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1`, `g8` |
