@@ -613,7 +613,9 @@ registers nearest their aim: the edge registers' mean for the capture
 registers, and 0.04 ns ahead of it for the launch registers, whose outputs
 keep over 0.4 ns of hold at ff. On the shared leaves of the plain tree the
 pad registers spread over 0.09 ns at ss and ``pad_t[0]`` missed its setup by
-0.019 ns (run ``g8``).
+0.019 ns (run ``g8``). The group's tree is routed on the default wire rule,
+because with the tree builder's rules on its root nets the global router
+stopped inside the route stage's repair (GRT-0183, run ``r7``).
 
 The trunk is built by ``flow/iob_bank/clock_tree.tcl`` from
 ``sky130_fd_sc_hd__clkbuf_16`` cells: a root at the port, a centre buffer
@@ -702,6 +704,10 @@ mended by sizing, pin swaps and cloning only, because rebuffering on a routed
 database builds its trees from global routes that do not cover every pin
 (RSZ-0074). The electrical repair leaves out ``clkbuf_1``, ``clkbuf_2`` and
 ``buf_1``, whose repeaters made most of the bank's slew misses of run ``b9``.
+It is undone where it takes setup below the lower of the margin and the
+routed figure, since a repeater on a pad path can cost more than the slew
+it mends (0.14 ns for a 0.750 ns slew at a tap-0 cell of the group, run
+``r7``).
 
 Each step routes only the nets on the cells that it changed, and the steps
 repeat in rounds until one changes nothing. In a new session on the routed
