@@ -147,3 +147,15 @@ diode repair routed its own changes without it and marked the guides
 congested. The repair now takes ``-allow_congestion`` too. With the ECO
 stopped, the bank has no final database in this run, and no sign-off or
 own check of the bank ran on it.
+
+The ECO was then run again from the route stage's database with the fix,
+by ``eco_rounds.sh`` with the bank's make environment, since ``make bank``
+first reran the group's ECO (``eco_route.py`` is in every level's ECO
+stamp). Its clock step repeated the first run's to the picosecond, its hold
+step put two hold buffers in and routed in three attempts, and its slow
+step's repair took the slew pins from 71 to 6 and the drivers over their
+capacitance from 2 to 1, with setup unchanged at -0.052 ns on the session's
+estimate, and buffered the SRAM output ``u_eye_ram2`` ``dout1[2]``. This
+run had not ended when the records were written, so its routed result, the
+later rounds, sign-off, flat timing and the clock report of the bank are not
+known from this machine.

@@ -54,4 +54,4 @@ b13,069cd3b,iob_bank,ECO on a copy of r5's route (stopped in the slow step),0.05
 r7,8d8dcec,both,make group group-views bank-route from a clean clone on a new machine,-0.023,-0.023,0.062,0,0,218690,"THREADS=8; clone started at f98625f and fast-forwarded to d5d0070 (ECO hook), d8607d3 (group tree on the default rule after GRT-0183 twice in the route stage's repair) and 8d8dcec (ECO undoes an electrical repair that costs setup) before the stages they change ran; group synthesis as before (17,555 cells), placement onward differs from r5; group routed -0.082 ns, ECO -0.023 ns at pad_t[8] at ss (the repair kept: -0.097 ns), hold +0.062 ns at ff, 3 slew pins at 0.76 ns; bank routed in 77 minutes with no violation: setup -0.104 ns at pad_t[24], hold +0.016 ns at ff, 75 slew pins (worst 2.34 ns on one diode-loaded net), 2 drivers over capacitance"
 r7gs,91e6bbe,iob_group,signoff whole run,-0.022,,0.061,,0,218686,"r7's group with its pending rows (signoff run --record): SIGNOFF OPEN, 25 checks pass (lvs, drc, antenna, ir, power, bench, gatesim, mutants, coverage, clocks, crossings); open slack (output setup -0.022 ns at pad_t[8], func ss) and electrical (3 pins at 0.756 ns at ss, pin 15 rx tap 0); own checks on r7's group pass: scan flush of 8 chains of 261, delay line STA and simulation, four-state reset"
 tap0,8d8dcec,iob_group,scratch trial on r7's ECO database,-0.006,-0.009,0.061,,0,218866,"the 48 tap-0 return cells as mux2i_2, legalised with every other cell locked, 176 nets routed again: no slew pin over 0.75 ns, setup -0.006 ns at pad_t[13] at ss, hold +0.061 ns at ff, no routing violation; not in the flow"
-r7e,8d8dcec,iob_bank,ECO on r7's route (stopped),-0.055,,0.012,,,,"clock step: 1 leaf padded, 1 far sink split off a slow leaf (0.437 ns), word_clk_out 4.790 ns at ss against the fabric registers' mean 4.493 ns and every edge register's mean 4.676 ns, left (ceiling 4.793 ns); top word flops 4.299 to 4.833 ns; hold step stopped in its second route attempt with DRT-0352 after a diode round; with -allow_congestion on the diode repair the same attempt routed through (3 violations, 16 nets for a third)"
+r7e,8d8dcec,iob_bank,ECO on r7's route (stopped),-0.055,,0.012,,,,"clock step: 1 leaf padded, 1 far sink split off a slow leaf (0.437 ns), word_clk_out 4.790 ns at ss against the fabric registers' mean 4.493 ns and every edge register's mean 4.676 ns, left (ceiling 4.793 ns); top word flops 4.299 to 4.833 ns; hold step stopped in its second route attempt with DRT-0352 after a diode round; with -allow_congestion on the diode repair the same attempt routed through (3 violations, 16 nets for a third); rerun from the route stage by eco_rounds.sh at 1f50d92: clock step as before, hold step 2 buffers in three attempts, slow step repair 71 to 6 slew pins and 2 to 1 capacitance drivers at -0.052 ns (estimate), not ended when recorded"
