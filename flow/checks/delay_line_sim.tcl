@@ -100,7 +100,7 @@ foreach line $line_order {
     } else {
       set previous [fed_by $line $name A0 line${index}_forward[expr {$tap - 1}]_out]
     }
-    puts $out "  sky130_fd_sc_hd__mux2i_1 line${index}_forward${tap} (.A0($previous), .A1(1'b0), .S(1'b0),\
+    puts $out "  [get_property [get_cells $name] ref_name] line${index}_forward${tap} (.A0($previous), .A1(1'b0), .S(1'b0),\
       .Y(line${index}_forward${tap}_out));"
     set_disable_timing -from A1 -to Y [get_cells $name]
     set_disable_timing -from S -to Y [get_cells $name]
@@ -112,7 +112,7 @@ foreach line $line_order {
     } else {
       set back [fed_by $line $name A0 line${index}_return[expr {$tap + 1}]_out]
     }
-    puts $out "  sky130_fd_sc_hd__mux2i_1 line${index}_return${tap} (.A0($back), .A1($across), .S($select),\
+    puts $out "  [get_property [get_cells $name] ref_name] line${index}_return${tap} (.A0($back), .A1($across), .S($select),\
       .Y(line${index}_return${tap}_out));"
     set_disable_timing -from S -to Y [get_cells $name]
     if {$tap == $turn} {

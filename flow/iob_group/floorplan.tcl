@@ -179,7 +179,82 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tap 0's stages take their own sizes (delay_tap0_cells in the settings)
+set resized_stages 0
+dict for {pin lines} $stages {
+  dict for {line taps} $lines {
+    dict for {stage master_name} $delay_tap0_cells {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "no cell $master_name for tap 0"
+      }
+      if {![[dict get $taps 0 $stage] swapMaster $master]} {
+        error "tap 0 $stage stage of $line in slice $pin does not take $master_name"
+      }
+      incr resized_stages
+    }
+  }
+}
+puts "Tap-0 stages resized: $resized_stages"
+
+# At these sizes a slice's three tap-0 pairs take about 40 um of its 52 um
+# row, so they do not fit round their column centres between the row's
+# taps. They are packed instead, slice by slice from the west: each pair in
+# line order, forward then return, each at the first free sites from the
+# slice's west edge. Where the row's taps leave too little room for that
+# within the slice, the slice starts where the one before it ended.
+set tap0_y [lindex $row_ys $pad_rows]
+set tap0_row [dict get $rows_by_y $tap0_y]
+
+# Sites from x for the pin's six tap-0 stages, as {inst x ...}, or {} if the
+# last would end beyond the slice's east edge
+proc pack_tap0 {pin x} {
+  global stages line_names taken tap0_y site_width core slice_width
+  set right [expr {min([$core xMax], [ord::microns_to_dbu [expr {($pin + 1) * $slice_width}]])}]
+  set blocked [expr {[dict exists $taken $tap0_y] ? [dict get $taken $tap0_y] : {}}]
+  set sites {}
+  foreach line $line_names {
+    foreach stage {forward return} {
+      set inst [dict get $stages $pin $line 0 $stage]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {[$core xMin] + ($x - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+      for {set moved 1} {$moved} {} {
+        set moved 0
+        foreach span $blocked {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set x [expr {[$core xMin] + ([lindex $span 1] - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+            set moved 1
+          }
+        }
+      }
+      lappend sites $inst $x
+      set x [expr {$x + $width}]
+    }
+  }
+  return [expr {$x <= $right ? $sites : {}}]
+}
+
 set placed_stages 0
+set previous_end [$core xMin]
+foreach pin [lsort -integer [dict keys $stages]] {
+  set slice_left [expr {max([$core xMin], [ord::microns_to_dbu [expr {$pin * $slice_width}]])}]
+  set sites [pack_tap0 $pin [expr {max($previous_end, $slice_left)}]]
+  if {![llength $sites]} {
+    set sites [pack_tap0 $pin $previous_end]
+  }
+  if {![llength $sites]} {
+    error "no room for the tap-0 stages of slice $pin"
+  }
+  foreach {inst x} $sites {
+    $inst setOrient [$tap0_row getOrient]
+    $inst setLocation $x $tap0_y
+    $inst setPlacementStatus FIRM
+    set previous_end [expr {$x + [[$inst getMaster] getWidth]}]
+    dict lappend taken $tap0_y [list $x $previous_end]
+    incr placed_stages
+  }
+}
+
 set pad_registers 0
 dict for {pin lines} $stages {
   dict for {line taps} $lines {
@@ -190,6 +265,9 @@ dict for {pin lines} $stages {
     set centre [expr {$left + ($column * 2 + 1) * ($right - $left) / 6}]
 
     dict for {tap pair} $taps {
+      if {$tap == 0} {
+        continue
+      }
       foreach stage {forward return} offset [list [expr {-$stage_width / 2}] [expr {$stage_width / 2}]] {
         if {![place_near [dict get $pair $stage] [expr {$pad_rows + $tap}] [expr {$centre + $offset}]]} {
           error "no room for tap $tap of $line in slice $pin"

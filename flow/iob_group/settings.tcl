@@ -15,6 +15,16 @@ set signal_pin_layer met2
 set route_layers {met1 met4}
 set pad_rows 4
 set scan_enable scan_en
+# Tap 0's two stages are common to every tap: the forward stage takes the
+# line's input and the return stage drives its output, the pad's output
+# buffer or the capture registers. At mux2i_1 the return stage drove them at
+# up to 0.40 ns of slew and took the falling-edge output paths 0.022 ns past
+# their budget at ss (run r7's group sign-off); a trial on r7's routed group
+# gave +0.011 ns with these sizes, -0.026 ns with mux2i_2 for both, and
+# -0.053 ns with mux2i_4 for both, whose forward stage loads the gate before
+# it. Every tap's added delay stays as it was, since both stages are in
+# every tap's path.
+set delay_tap0_cells {forward sky130_fd_sc_hd__mux2i_2 return sky130_fd_sc_hd__mux2i_4}
 
 # Power grid
 set pdn_tcl flow/iob_group/pdn.tcl

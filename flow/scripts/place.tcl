@@ -47,7 +47,7 @@ estimate_parasitics -placement
 # All but the delay stages are then released, so that a resized one can be
 # legalised.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getName] ne $delay_cell} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![string match sky130_fd_sc_hd__mux2i_* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
