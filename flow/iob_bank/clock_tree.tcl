@@ -278,15 +278,23 @@ set edge_sinks {}
 foreach root $edge_roots {
   lappend edge_sinks {*}[tree_sinks [get_nets ${root}_clk]]
 }
+# The groups' registers and the top's word sinks are counted where routing
+# will take them (tree_group_route_shift_ns and tree_word_route_shift_ns in
+# the settings), since the placement estimates here place the groups early
+# and the word tree late against the routed extraction.
 set word_sinks [tree_sinks [get_nets top_word_root_clk]]
 proc group_arrival {} {
-  global group_pins group_insertion
-  return [expr {[mean_arrival $group_pins] + $group_insertion}]
+  global group_pins group_insertion tree_group_route_shift_ns
+  return [expr {[mean_arrival $group_pins] + $group_insertion + $tree_group_route_shift_ns}]
 }
-set target [tcl::mathfunc::max [group_arrival] [mean_arrival $edge_sinks] [mean_arrival $word_sinks]]
-puts [format "Target arrival T at %s: %.3f ns; groups' registers %.3f ns (pins %.3f ns, insertion %.3f to %.3f ns), top edge %.3f ns, top word %.3f ns" \
-  $corner $target [group_arrival] [mean_arrival $group_pins] $group_min $group_max \
-  [mean_arrival $edge_sinks] [mean_arrival $word_sinks]]
+proc word_arrival {pins} {
+  global tree_word_route_shift_ns
+  return [expr {[mean_arrival $pins] + $tree_word_route_shift_ns}]
+}
+set target [tcl::mathfunc::max [group_arrival] [mean_arrival $edge_sinks] [word_arrival $word_sinks]]
+puts [format "Target arrival T at %s: %.3f ns; groups' registers %.3f ns (pins %.3f ns, insertion %.3f to %.3f ns, route shift %+.3f ns), top edge %.3f ns, top word %.3f ns (route shift %+.3f ns)" \
+  $corner $target [group_arrival] [mean_arrival $group_pins] $group_min $group_max $tree_group_route_shift_ns \
+  [mean_arrival $edge_sinks] [word_arrival $word_sinks] $tree_word_route_shift_ns]
 
 # A delay cell that overshoots T by more than the tolerance gives way to a
 # small buffer.
@@ -295,7 +303,7 @@ set trim_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set tolerance 0.12
 set padded [list {trunk_west trunk_east} group_arrival]
 foreach root $word_roots {
-  lappend padded $root [list mean_arrival [tree_sinks [get_nets ${root}_clk]]]
+  lappend padded $root [list word_arrival [tree_sinks [get_nets ${root}_clk]]]
 }
 foreach root $edge_roots {
   lappend padded $root [list mean_arrival [tree_sinks [get_nets ${root}_clk]]]
@@ -366,8 +374,10 @@ proc hang {pin measure aim word_nets} {
     [lindex $best 1] $aim]
 }
 
+# The SRAM clock pins hang on the south word tier's nets, so they are aimed
+# where that tier's estimates have to stand for T once routed.
 foreach pin [lrange $held_pins 1 end] {
-  hang $pin $pin $target $south_nets
+  hang $pin $pin [expr {$target - $tree_word_route_shift_ns}] $south_nets
 }
 
 set fabric_registers {}

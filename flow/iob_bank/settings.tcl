@@ -95,11 +95,21 @@ set route_adjustment 0.3
 
 # Clock tree
 set hold_margin_ns 0.1
+# Routed and extracted, the groups' registers came 0.24 ns later than the
+# tree stage's placement estimates (4.505 to about 4.745 ns at ss) and the
+# top's word sinks 0.16 ns earlier (mean 4.653 to 4.494 ns), run r7. The
+# word tree, padded to the estimate, then sat 0.25 ns under the groups'
+# registers, which took the flat skew over its limit and left word_clk_out
+# no room between the groups' registers and its window (review row S5). The
+# tree stage counts both where routing takes them.
+set tree_group_route_shift_ns 0.24
+set tree_word_route_shift_ns -0.16
 # word_clk_out leaves after the fabric port registers' mean arrival at ss by
-# this much. At 0.128 ns (run b9) it was 0.036 ns after it at ff, and the
-# shift-mode output hold missed by 0.018 ns. The forwarded-clock window
-# allows 0.3 ns.
-set word_clk_out_lag_ns 0.2
+# this much on the tree stage's estimates. At 0.128 ns (run b9) it was
+# 0.036 ns after it at ff, and the shift-mode output hold missed by
+# 0.018 ns; aimed at 0.2 ns it came 0.297 ns after it once routed (run r7),
+# at the edge of the forwarded-clock window of 0.3 ns.
+set word_clk_out_lag_ns 0.15
 
 # ECO
 # The timing ECO on the routed database repairs to these margins, setup at
