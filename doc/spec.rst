@@ -309,6 +309,15 @@ shortest path, which is what STA times (see `Timing exceptions`_). Forward
 stages beyond the turn are held at a constant so that an idle line does not
 toggle. The select pins are decoded from the pin's tap register in the slice.
 
+The RTL builds every stage as ``mux2i_1``. The group flow gives tap 0's pair,
+which is in every tap's path, a ``mux2i_2`` forward stage and a ``mux2i_4``
+return stage: the return stage drives the line's output, the pad's output
+buffer or the capture registers, and at ``mux2i_1`` it left the falling-edge
+output paths 0.022 ns past their budget at ss and three pins over the slew
+limit (run ``r7``). The step between taps is unchanged, and the offset of
+tap 0 falls. The simulation model gives the stronger cells the same one
+grid step as the others.
+
 A tap is about 0.14 ns at ff and 0.5 ns at ss. At ``TAPS`` = 32 the last
 tap, 31, lies about 4.3 ns (0.78 DDR bits) behind tap 0 at ff and 15 ns at
 ss on the routed group. A tap change takes effect at once, and the bits in

@@ -32,3 +32,27 @@ module sky130_fd_sc_hd__mux2i_1 (
   assign Y = iob_delay_grid_pkg::enable ? held : next_value;
 
 endmodule
+
+// Tap 0's stronger stages (the group flow's delay_tap0_cells): the same
+// stage of one grid step, so that a netlist's line has the delay of the RTL's
+module sky130_fd_sc_hd__mux2i_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic Y
+);
+
+  sky130_fd_sc_hd__mux2i_1 u_stage (.A0(A0), .A1(A1), .S(S), .Y(Y));
+
+endmodule
+
+module sky130_fd_sc_hd__mux2i_4 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic Y
+);
+
+  sky130_fd_sc_hd__mux2i_1 u_stage (.A0(A0), .A1(A1), .S(S), .Y(Y));
+
+endmodule
