@@ -58,6 +58,8 @@ set eco_hold_margin_ns 0.02
 # Routing
 set route_setup_margin_ns 0.1
 set route_clear_tree_rules 1
+# The pad registers stay in place through the diode rounds (route.tcl).
+set route_hold_pad_registers 1
 set clock_route_layers {met3 met4}
 set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -20,13 +20,32 @@ set reports $report_dir/$stage
 
 # Diodes where a new route breaks the antenna rule, each round with its own
 # route, then the database and the record of what changed
+# Pad registers are held in place through the diode rounds where the level
+# asks (route_hold_pad_registers), as in the route stage (flow/scripts/route.tcl).
 proc finish_route {changed} {
-  global block reports diode_cell out_dir stage
+  global block reports diode_cell out_dir stage route_hold_pad_registers
+  set held {}
+  if {[info exists route_hold_pad_registers] && $route_hold_pad_registers} {
+    foreach pin [concat [get_fanout -from [get_ports -quiet pad_i*] -endpoints_only -flat] \
+        [get_fanin -to [get_ports -quiet {pad_o* pad_t*}] -startpoints_only -flat]] {
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst getPlacementStatus] eq "PLACED" && [regexp {__s?e?df} [[$inst getMaster] getName]] && $inst ni $held} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas $diode_cell -ratio_margin 30
     detailed_route -output_drc $reports.drc.rpt -verbose 1
     incr rounds
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   check_antennas -report_file $reports.antennas.txt
   global_connect

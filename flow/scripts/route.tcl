@@ -100,6 +100,34 @@ if {$electrical > 0 && [info exists route_second_repair] && $route_second_repair
 }
 
 # Antennas
+# Each diode round legalises every placed cell. Where the level asks
+# (route_hold_pad_registers), the pad registers are held in place through
+# the rounds, since the pad budgets leave no room for a longer wire: in run
+# r8 the rounds moved pin 15's falling-edge tristate register 97 um, into
+# slice 13, and its pad output path lost 0.1 ns. Resizing is over by then,
+# so a held register keeps its size.
+proc pad_register_insts {} {
+  set insts {}
+  foreach pin [concat [get_fanout -from [get_ports -quiet pad_i*] -endpoints_only -flat] \
+      [get_fanin -to [get_ports -quiet {pad_o* pad_t*}] -startpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getPlacementStatus] eq "PLACED" && [regexp {__s?e?df} [[$inst getMaster] getName]]} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -unique $insts]
+}
+set held_registers {}
+if {[info exists route_hold_pad_registers] && $route_hold_pad_registers} {
+  set held_registers [pad_register_insts]
+  foreach inst $held_registers {
+    $inst setPlacementStatus FIRM
+  }
+  puts "Pad registers held through the diode rounds: [llength $held_registers]"
+}
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 
@@ -115,6 +143,9 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $reports.antennas.txt
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 write_db $out_dir/5_route.odb
