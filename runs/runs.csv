@@ -55,3 +55,6 @@ r7,8d8dcec,both,make group group-views bank-route from a clean clone on a new ma
 r7gs,91e6bbe,iob_group,signoff whole run,-0.022,,0.061,,0,218686,"r7's group with its pending rows (signoff run --record): SIGNOFF OPEN, 25 checks pass (lvs, drc, antenna, ir, power, bench, gatesim, mutants, coverage, clocks, crossings); open slack (output setup -0.022 ns at pad_t[8], func ss) and electrical (3 pins at 0.756 ns at ss, pin 15 rx tap 0); own checks on r7's group pass: scan flush of 8 chains of 261, delay line STA and simulation, four-state reset"
 tap0,8d8dcec,iob_group,scratch trial on r7's ECO database,-0.006,-0.009,0.061,,0,218866,"the 48 tap-0 return cells as mux2i_2, legalised with every other cell locked, 176 nets routed again: no slew pin over 0.75 ns, setup -0.006 ns at pad_t[13] at ss, hold +0.061 ns at ff, no routing violation; not in the flow"
 r7e,8d8dcec,iob_bank,ECO on r7's route (stopped),-0.055,,0.012,,,,"clock step: 1 leaf padded, 1 far sink split off a slow leaf (0.437 ns), word_clk_out 4.790 ns at ss against the fabric registers' mean 4.493 ns and every edge register's mean 4.676 ns, left (ceiling 4.793 ns); top word flops 4.299 to 4.833 ns; hold step stopped in its second route attempt with DRT-0352 after a diode round; with -allow_congestion on the diode repair the same attempt routed through (3 violations, 16 nets for a third); rerun from the route stage by eco_rounds.sh at 1f50d92: clock step as before, hold step 2 buffers in three attempts, slow step repair 71 to 6 slew pins and 2 to 1 capacitance drivers at -0.052 ns (estimate), not ended when recorded"
+tap0sta,8d8dcec,iob_group,STA on a copy of the tap0 trial database,0.011,,,,,,"tap 0's stages swapped by size with no other change, setup at ss: mux2i_1 and mux2i_2 -0.006 ns, mux2i_2 and mux2i_2 -0.026, mux2i_2 and mux2i_4 +0.011, mux2i_4 and mux2i_4 -0.053, mux2i_1 and mux2i_4 -0.100 (forward and return); the flow takes mux2i_2 and mux2i_4"
+r8,475acc4,both,make signoff from a clean clone (stopped in the bank's route stage),0.017,,0.039,,,,"clone at 8afcb07, fast-forwarded to 475acc4 before the bank's tree; group route -0.101 ns at pad_t[15], whose falling-edge register the diode rounds' legalisation moved from x 809.14 to 712.54 um; group ECO +0.017 ns at ss, hold +0.039 ns at ff, 2 slew pins at 1.05 ns (repair undone, -0.157 ns), pad registers within 0.097 ns; bank tree aim 4.786 ns, word flops 4.374 to 5.057 ns after the tree (mean 4.876), 1,866 hold buffers; stopped to free the cores for r9"
+r9,408354b,both,make signoff from a clean clone (machine stopped in the bank's route stage),0.003,,0.089,,,,"pad registers held FIRM through the diode rounds (96); group route -0.017 ns at pad_o[1]; ECO of three rounds: setup +0.003 ns at ss, hold +0.366 ns at ss and +0.089 ns at ff, no slew pin, pad registers within 0.080 ns at ss, edge skew 0.116 ns; group sign-off and own checks not started and the bank not routed when the machine stopped; logs lost with the machine"
