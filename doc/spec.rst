@@ -619,8 +619,10 @@ of the pad rows before clock tree synthesis (``flow/iob_group/clock_tree.tcl``),
 so the tree builder builds each set a tree along the pad rows and balances it
 with the rest of the edge tree. Each root then takes the cell that lands its
 registers nearest their aim: the edge registers' mean for the capture
-registers, and 0.04 ns ahead of it for the launch registers, whose outputs
-keep over 0.4 ns of hold at ff. On the shared leaves of the plain tree the
+registers, and 0.07 ns ahead of it for the launch registers. The launch
+registers' outputs keep over 0.4 ns of hold at ff, while their setup at ss is
+the group's worst path: at 0.04 ns ahead, and with only double-drive root
+cells, ``pad_o[1]`` kept +0.004 ns (run ``r10``). On the shared leaves of the plain tree the
 pad registers spread over 0.09 ns at ss and ``pad_t[0]`` missed its setup by
 0.019 ns (run ``g8``). The group's tree is routed on the default wire rule,
 because with the tree builder's rules on its root nets the global router
@@ -741,6 +743,13 @@ trunk nets were rerouted on their wide rule around the changed nets and
 some were cut short (``trunk_root_clk`` kept 20 of its 458 um in run
 ``b11``). Holding every net as a special net left the router no room at
 cramped pins (run ``b13``).
+
+In the group, the route stage and every ECO step hold the pad registers
+(the 96 flops that ``pad_i`` reaches or that drive ``pad_o`` and
+``pad_t``) fixed through the diode rounds and free them again before the
+database is written. The legalisation after a diode round had moved the
+falling-edge tristate register of pin 15 97 um from its pin, and its output
+setup fell to -0.101 ns (run ``r8``).
 
 The group's clock step sets the pad-register roots again on the extraction
 and is undone if it costs setup or hold. The bank's clock step pads the

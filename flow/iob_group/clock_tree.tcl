@@ -45,9 +45,10 @@ estimate_parasitics -placement
 set edge_registers [edge_registers]
 
 # Root feed and cell
-# Launch registers aim 0.04 ns ahead, since their outputs keep over 0.4 ns
-# of hold at ff, and capture registers, which would lose hold by arriving
-# late, aim at the mean.
+# Launch registers aim 0.07 ns ahead, since their outputs keep over 0.4 ns
+# of hold at ff while their setup at ss is the group's worst path, and
+# capture registers, which would lose hold by arriving late, aim at the
+# mean.
 foreach entry $pad_roots {
   place_root {*}$entry {estimate_parasitics -placement}
 }

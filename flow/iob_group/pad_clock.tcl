@@ -47,7 +47,7 @@ proc edge_arrival {pins edge} {
 proc pad_aim {kind edge} {
   global edge_registers
   set other [expr {$edge eq "rise" ? "fall" : "rise"}]
-  set offset [expr {$kind eq "launch" ? -0.04 : 0.0}]
+  set offset [expr {$kind eq "launch" ? -0.07 : 0.0}]
   return [expr {[edge_arrival $edge_registers $other] + $offset}]
 }
 
@@ -63,8 +63,11 @@ proc feeding_net {net} {
 # Each root takes the feed, up to two buffers higher on the tree, and the
 # cell that land its registers on their own edge nearest their aim. Each
 # feed takes one parasitics update, and the cells are then timed on it.
-set root_masters {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2
-  clkdlybuf4s50_2}
+# The single-drive cells fill the gaps between the others' delays: with the
+# double-drive cells alone the falling-edge launch root ended 0.057 ns
+# off its aim (run r10).
+set root_masters {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s15_2
+  clkdlybuf4s18_1 clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2}
 proc place_root {root kind edge pins update} {
   global root_masters
   set inst [[ord::get_db_block] findInst $root]
