@@ -715,10 +715,6 @@ mended by sizing, pin swaps and cloning only, because rebuffering on a routed
 database builds its trees from global routes that do not cover every pin
 (RSZ-0074). The electrical repair leaves out ``clkbuf_1``, ``clkbuf_2`` and
 ``buf_1``, whose repeaters made most of the bank's slew misses of run ``b9``.
-At the bank it leaves out ``buf_2`` as well and keeps a 30% slew margin,
-because its repeaters are routed around the held wires: ``buf_2`` repeaters
-on 640 to 760 um of strip wire reached 1.41 ns of slew once routed, one of
-them with 11 antenna diodes (run ``r10``).
 It is undone where it takes setup below the lower of the margin and the
 routed figure, since a repeater on a pad path can cost more than the slew
 it mends (0.14 ns for a 0.750 ns slew at a tap-0 cell of the group, run

@@ -116,13 +116,6 @@ set word_clk_out_lag_ns 0.15
 # ss and hold at ff.
 set eco_setup_margin_ns 0.03
 set eco_hold_margin_ns 0.02
-# The slow step's repeaters are routed around the held wires, where the
-# strip's nets detour and take diodes. In run r10 its buf_2 repeaters on 640
-# to 760 um of strip wire came out at 1.13 to 1.41 ns of slew once routed,
-# one of them with 11 diodes, so the bank's repair leaves out buf_2 too and
-# keeps the route stage's 30% slew margin.
-set eco_repair_weak_cells {clkbuf_1 clkbuf_2 buf_1 buf_2}
-set eco_slew_margin 30
 # The ECO pads the top's early clock leaves, by their extracted arrival, to
 # within this window of the bank's latest sink. A leaf less than half a pad
 # (0.09 ns) under the window is left, so the skew comes to 0.59 ns at most,

@@ -170,16 +170,11 @@ if {$step eq "clock"} {
   # a repeater for a tap-0 output at 0.750 ns of slew took 0.14 ns from the
   # group's pad input path, and sizing won back only part of it.
   if {$electrical > 0} {
-    set weak_cells {clkbuf_1 clkbuf_2 buf_1}
-    if {[info exists eco_repair_weak_cells]} {
-      set weak_cells $eco_repair_weak_cells
-    }
-    set_dont_use [lmap cell $weak_cells {string cat sky130_fd_sc_hd__ $cell}]
+    set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1}
     set wire_limit [expr {[info exists route_max_wire_length_um] ? "-max_wire_length $route_max_wire_length_um" : ""}]
-    set repair_slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 20}]
     set electrical_setup [sta::worst_slack -max]
     odb::dbDatabase_beginEco $block
-    repair_design -slew_margin $repair_slew_margin -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
+    repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization {*}$wire_limit
     odb::dbDatabase_endEco $block
     set repaired_setup [sta::worst_slack -max]
     if {$repaired_setup < min($electrical_setup, $eco_setup_margin_ns) - 0.005} {
