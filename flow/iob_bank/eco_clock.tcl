@@ -68,7 +68,7 @@ if {$aim - $port_edge <= $forward_step_ns / 2} {
   puts "Forwarded clock: a step would take it over the ceiling, left as it is"
 } else {
   set port_buffer [$block findInst [get_full_name [get_cells -of_objects $port_driver]]]
-  set name ${stage}_forward
+  set name ${name_prefix}_forward
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $forward_cell] $name]
   set place [box_centre [$port_buffer getBBox]]
   snap_to_row $inst [ord::microns_to_dbu [lindex $place 0]] [ord::microns_to_dbu [lindex $place 1]]

@@ -17,6 +17,10 @@ read_db $out_dir/$source_stage.odb
 set spef_stage $source_stage
 set block [ord::get_db_block]
 set reports $report_dir/$stage
+# Names of new cells and nets must not begin with a digit, which the Verilog
+# netlist cannot carry unescaped (5_eco1_clock_... stopped every netlist
+# reader in run r10's sign-off).
+set name_prefix [regsub {^[0-9]+_} $stage {}]
 
 # Diodes where a new route breaks the antenna rule, each round with its own
 # route, then the database and the record of what changed
@@ -103,7 +107,7 @@ if {$step eq "clock"} {
     set clock_balance_window_ns $eco_clock_window_ns
   }
   set balance_rounds 1
-  set balance_prefix $stage
+  set balance_prefix $name_prefix
   set balance_word_tiers [expr {![info exists eco_balance_roots] || $eco_balance_roots}]
   source $clock_balance_tcl
 
@@ -147,7 +151,7 @@ if {$step eq "clock"} {
         puts [format "Clock leaf %s: slew %.3f ns with no sink beyond %.0f um, left as it is" $leaf $slew $eco_leaf_reach_um]
         continue
       }
-      set name ${stage}_far[incr split]
+      set name ${name_prefix}_far[incr split]
       add_buffer [get_property [get_cells $leaf] ref_name] $name $place $far
       puts [format "Clock leaf %s: slew %.3f ns, %d sinks beyond %.0f um moved to %s" \
         $leaf $slew [llength $far] $eco_leaf_reach_um $name]
@@ -203,8 +207,8 @@ if {$step eq "clock"} {
         continue
       }
       insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] \
-        -location [pin_centre $pin] -buffer_name ${stage}_macro[incr buffered] -net_name ${stage}_macro${buffered}_net
-      puts "ECO at $corner: $name over its capacitance limit, buffered by ${stage}_macro$buffered"
+        -location [pin_centre $pin] -buffer_name ${name_prefix}_macro[incr buffered] -net_name ${name_prefix}_macro${buffered}_net
+      puts "ECO at $corner: $name over its capacitance limit, buffered by ${name_prefix}_macro$buffered"
     }
   }
 
