@@ -225,8 +225,8 @@ the word open.
      - Case analysis moved to the select pins of the delay cells.
      - Setup and hold in both modes at ss and ff, with the tap registers'
        paths timed: the group passes in both modes at ss, tt and ff (runs
-       ``g10s`` and ``r5``) and misses only output setup at ``pad_t[8]``
-       by 0.022 ns at ss in run ``r7``, at a tap-0 cell, and the bank meets
+       ``g10s``, ``r5`` and ``r11``, +0.120 ns of setup and +0.030 ns of
+       hold in ``r11``), and the bank meets
        setup and hold in both modes at ss, tt and ff in its sign-off (run
        ``r5``); flat timing
        misses only the shift-mode output hold at ``word_clk_out`` (row S5)

@@ -58,3 +58,6 @@ r7e,8d8dcec,iob_bank,ECO on r7's route (stopped),-0.055,,0.012,,,,"clock step: 1
 tap0sta,8d8dcec,iob_group,STA on a copy of the tap0 trial database,0.011,,,,,,"tap 0's stages swapped by size with no other change, setup at ss: mux2i_1 and mux2i_2 -0.006 ns, mux2i_2 and mux2i_2 -0.026, mux2i_2 and mux2i_4 +0.011, mux2i_4 and mux2i_4 -0.053, mux2i_1 and mux2i_4 -0.100 (forward and return); the flow takes mux2i_2 and mux2i_4"
 r8,475acc4,both,make signoff from a clean clone (stopped in the bank's route stage),0.017,,0.039,,,,"clone at 8afcb07, fast-forwarded to 475acc4 before the bank's tree; group route -0.101 ns at pad_t[15], whose falling-edge register the diode rounds' legalisation moved from x 809.14 to 712.54 um; group ECO +0.017 ns at ss, hold +0.039 ns at ff, 2 slew pins at 1.05 ns (repair undone, -0.157 ns), pad registers within 0.097 ns; bank tree aim 4.786 ns, word flops 4.374 to 5.057 ns after the tree (mean 4.876), 1,866 hold buffers; stopped to free the cores for r9"
 r9,408354b,both,make signoff from a clean clone (machine stopped in the bank's route stage),0.003,,0.089,,,,"pad registers held FIRM through the diode rounds (96); group route -0.017 ns at pad_o[1]; ECO of three rounds: setup +0.003 ns at ss, hold +0.366 ns at ss and +0.089 ns at ff, no slew pin, pad registers within 0.080 ns at ss, edge skew 0.116 ns; group sign-off and own checks not started and the bank not routed when the machine stopped; logs lost with the machine"
+r10,408354b,both,make signoff from a clean clone on a new machine,-0.019,-0.019,0.007,0,,230360,"THREADS=8; the group repeated r9 stage by stage (ECO +0.003 ns at ss); group signoff: fails only on the two stale pending rows (setup +0.004 ns at pad_o[1] at ss, hold +0.089 ns at ff, no slew pin), mutants and every other check pass, own checks pass; bank routed in 30 minutes (+0.034 ns ss, +0.019 ns ff, 136 slew pins), ECO three rounds in 2 h 20 min, final -0.017 ns ss in the flow; bank sign-off FAIL: netlist names with a leading digit stop every netlist reader, 217 open nets from the ECO's scratch routes, setup -0.019 ns at pad_i[55], hold +0.007 ns, 177 slew pins worst 0.816 ns, 1 SRAM output over its capacitance; layout targets and SRAM read pass, bank scan flush, flat timing and clock report stopped at the netlist"
+g11,ef7d20f,iob_group,trial from the tree on r10's placement,0.120,,0.030,0,0,219656,"launch roots aimed 0.07 ns ahead of the edge registers' mean and single-drive root cells; signoff whole run SIGNOFF PASS: setup +0.120 ns at pad_o[1] at ss, hold +0.030 ns at ff (core_rst_n removal at pin 5's capture register); pad registers 2.537 to 2.727 ns at ss"
+r11,e336434,both,make signoff from a clean clone (bank ECO stopped),0.120,,0.030,0,0,219656,"clone at ef7d20f: the group repeated g11, SIGNOFF PASS, own checks pass (scan flush, four-state reset, delay line in simulation and STA); bank routed at -0.007 ns ss and +0.063 ns ff with 146 slew pins; ECO at ed9756e (buf_2 left out, 30% slew margin): first slow step sized or added 198 cells and routed 749 nets, slew pins 346 at -0.047 ns, then DPL-0033 at an SRAM tie cell; change taken out (e336434), ECO restarted from the route stage and stopped in its first slow step"

@@ -23,33 +23,35 @@ integration notes are `doc/integration.rst`.
 
 The design is **not signed off**, and release 1.0 has not been cut.
 
-The latest run is `r7` (`runs/rebuild_r7.rst`), a rebuild from a clean
-clone at 8 threads on a new machine, with the stages' inputs of commit
-8d8dcec. Synthesis came out as before, but placement and everything after it
-differ from the earlier runs, and the group no longer closes. Its whole
-`signoff run` is OPEN (commit 91e6bbe) on two items that `signoff/pending`
-lists with their cause: output setup at `pad_t[8]` misses by 0.022 ns at
-ss, and three pins at pin 15's receive tap 0 see 0.756 ns of slew against
-0.75 ns. Both sit at the tap-0 return cell, a `mux2i_1` that the delay-cell
-wrapper keeps at its size. Every other check of the group passes, hold
-included, as do our own checks on it (scan flush, four-state reset, delay
-line in STA and simulation). A trial with that cell as `mux2i_2` cleared
-the slew and left -0.006 ns. The bank of `r7` was routed, with setup
--0.104 ns at ss and 75 slew pins on the route stage's extraction, and its
-ECO stopped in the hold step (DRT-0352, mended since), so the bank has no
-final database or sign-off from this machine.
+The group is signed off. Run `r11` (`runs/closure_r10.rst`), a `make
+signoff` from a clean clone at 8 threads at commit ef7d20f, gave the group
+SIGNOFF PASS with setup +0.120 ns at `pad_o[1]` at ss and hold +0.030 ns at
+ff in both modes at ss, tt and ff, and our own checks on it pass (scan
+flush of 8 chains, four-state reset, delay line in STA and simulation). Run
+`r10`, at commit 408354b, had given the group +0.004 ns; `r11` aims the
+launch registers' clock roots 0.07 ns ahead and lets the roots choose
+single-drive cells.
 
-The last complete run of both levels is `r5`, on the previous machine:
-`make signoff` from a clean checkout at commit a634221, with the bank's ECO
-left out. Its group gave SIGNOFF PASS (setup +0.062 ns, hold +0.031 ns).
-Its bank met setup (+0.058 ns) and hold (+0.023 ns) in both modes at ss,
-tt and ff, LVS, DRC, IR drop, power, routing, placement, crossings, the
-bench and equivalence, and stayed OPEN on 88 slew pins at ss (worst
-0.836 ns), one SRAM output over its capacitance limit, 20 register clock
-pins over 150 ps of clock slew at tt and one antenna net. Flat timing
-missed the shift-mode output hold at `word_clk_out` by 0.018 ns at ff, and
-the clock report read 0.723 ns of skew at ss. The bank's figures in the
-table below are from `r5`.
+The bank is not signed off, and has no valid final database from this
+machine. In `r10` it was routed with no violation at +0.034 ns of setup and
++0.019 ns of hold, and its ECO left 217 open nets and a netlist that no
+reader accepts (names with a leading digit, mended since in the ECO). Its
+sign-off read -0.019 ns of setup at one pad input, +0.007 ns of hold and
+177 slew pins, and passed DRC, the bench and the mutants, but the
+equivalence, crossing, power and gate-level checks, flat timing and the
+clock report could not run. `signoff/pending` lists every miss with its
+cause. The open nets come from the ECO's scratch route around the held
+wires, in a step not yet found, and are the next work.
+
+The last complete run of both levels is `r5`, on an earlier machine, with
+the bank's ECO left out. Its bank met setup (+0.058 ns) and hold
+(+0.023 ns) in both modes at ss, tt and ff, LVS, DRC, IR drop, power,
+routing, placement, crossings, the bench and equivalence, and stayed OPEN
+on 88 slew pins at ss (worst 0.836 ns), one SRAM output over its
+capacitance limit, 20 register clock pins over 150 ps of clock slew at tt
+and one antenna net. Flat timing missed the shift-mode output hold at
+`word_clk_out` by 0.018 ns at ff, and the clock report read 0.723 ns of
+skew at ss. The bank's figures in the table below are from `r5`.
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -58,7 +60,7 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup -0.022 ns at `pad_t[8]` at ss, hold +0.061 ns, both modes at ss, tt and ff (OPEN, recorded in `runs/signoff.csv`); in run `r5`, on the previous machine, setup +0.062 ns and hold +0.031 ns, both modes at ss, tt and ff (SIGNOFF PASS) | `r7`, `r5` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.120 ns at `pad_o[1]` at ss, hold +0.030 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r11` |
 | Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.058 ns and hold +0.023 ns, both modes at ss, tt and ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.007 ns at ss and hold +0.023 ns at ff in func mode; shift mode hold -0.018 ns at ff at `word_clk_out` (listed in `signoff/pending`) | `r5` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `bench1`, `g8` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `bench1`, `g8` |
