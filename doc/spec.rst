@@ -738,7 +738,13 @@ violation stays after twelve passes, the nets named in it and the signal
 nets within a micron of it (two in a second attempt, and so on) are routed
 afresh in a new attempt from the DEF. ``eco_splice.py`` then puts the
 special nets back as plain nets, with their rule, and ``eco_load.tcl``
-reads the database from that DEF. Routed in the ECO's own session, the
+reads the database from that DEF. The antenna repair in the scratch session
+also strips the wires of nets that it gives no diode, and the router left
+them unrouted with no violation reported, so run ``r10``'s bank came out
+with 217 open nets. Those nets now get their wires back from a copy taken
+before the repair, a net that still loses its wires is routed afresh in the
+next attempt, and ``eco_splice.py`` stops when any net that came in with
+wires leaves without them. Routed in the ECO's own session, the
 trunk nets were rerouted on their wide rule around the changed nets and
 some were cut short (``trunk_root_clk`` kept 20 of its 458 um in run
 ``b11``). Holding every net as a special net left the router no room at

@@ -101,6 +101,19 @@ for net in block.getNets():
         held.append(net.getName())
 started = time.time()
 
+# Nets that come in with wires and are neither routed nor held must keep
+# them. In run r10 every ECO step lost the wires of 26 to 242 such nets in
+# this session, with no violation reported, and the bank's final database
+# had 217 open nets. A net that loses its wires is routed afresh in the
+# next attempt.
+wired = [net.getName() for net in block.getNets()
+         if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK") and net.getWire() is not None
+         and net.getName() not in route_names]
+
+
+def lost_wires():
+    return {name for name in wired if block.findNet(name).getWire() is None}
+
 
 def log(message):
     print(f"eco_route: {message} ({time.time() - started:.0f} s)", flush=True)
@@ -209,8 +222,11 @@ def route_clean(label):
         violations = int(tcl("detailed_route_num_drvs"))
         if violations:
             released = nets_in_the_way(1.0 * attempt)
-    log(f"{label}: {violations} violations, {len(released)} nets in the way to route afresh")
-    if result == "ok" and violations == 0:
+    lost = lost_wires()
+    released |= lost
+    log(f"{label}: {violations} violations, {len(released)} nets in the way to route afresh, "
+        f"{len(lost)} of them without their wires")
+    if result == "ok" and violations == 0 and not lost:
         return
     if not released:
         sys.exit(f"eco_route: {violations} violations left, with no net in their way to route afresh")
@@ -227,10 +243,30 @@ route_clean("ECO nets")
 # route. The repair's own global route must accept the congestion that the
 # held wires leave, as the first one does, or the router refuses its guides
 # (DRT-0352, run r7).
+# The repair also strips the wires of nets that it gives no diode (43 in the
+# first round of a copy of run r10's first ECO step), and the router then
+# leaves them unrouted, so each such net whose connections are unchanged
+# gets its wires back from a copy taken before the repair.
+tcl("suppress_message ODB 62")
 for antenna_round in range(1, 4):
     if int(tcl("check_antennas")) == 0:
         break
+    copies = {}
+    for name in wired:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            copy = odb.dbWire_create(block)
+            copy.append(net.getWire())
+            copies[name] = (copy, len(net.getITerms()) + len(net.getBTerms()))
     tcl("repair_antennas $diode_cell -ratio_margin 30 -allow_congestion")
+    restored = 0
+    for name, (copy, pins) in copies.items():
+        net = block.findNet(name)
+        if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) == pins:
+            odb.dbWire_create(net).append(copy)
+            restored += 1
+        odb.dbWire_destroy(copy)
+    log(f"antenna round {antenna_round}: wires of {restored} nets that the repair stripped put back")
     route_clean(f"antenna round {antenna_round}")
 tcl(f"check_antennas -report_file {reports}.antennas.txt")
 

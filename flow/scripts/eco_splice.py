@@ -80,7 +80,17 @@ def main():
         if connections(held_nets[name]) != connections(routed_nets[name]):
             raise SystemExit(f"eco_splice: held net {name} changed its connections in the scratch session")
 
+    # Every other net that came in with wires must leave with them, or the
+    # database gets an open net (217 in run r10's bank).
+    def wired(entry):
+        return any(re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", line) for line in entry)
+
     held_set = set(held)
+    lost = [name for name in held_nets if name not in held_set and wired(held_nets[name])
+            and (name not in routed_nets or not wired(routed_nets[name]))]
+    if lost:
+        raise SystemExit(f"eco_splice: {len(lost)} nets lost their wires in the scratch session, such as "
+                         f"{' '.join(lost[:5])}")
     special_keep = [name for name in special_order if name not in held_set]
     nets_out = routed_order
 
