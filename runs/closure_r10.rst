@@ -111,12 +111,30 @@ The bank's whole sign-off then failed on two faults of the ECO:
   The routing check passes on the route stage's database and finds 65 open
   nets on the database of the ECO's first step. Those 65 nets had wires in
   the DEF that the scratch session read and none in the DEF that it wrote,
-  and none of them was listed to be routed or held. A copy of that session
-  with the nets counted after each step still found every wire after the
-  detailed route of the ECO's nets, and stopped in the antenna repair's
-  legalisation (signal 11) before it reached the rest, so the step that
-  drops them is not found yet. The scratch session checks only its own
-  nets for wires, which is why it did not stop.
+  and none of them was listed to be routed or held. Every step of the ECO
+  lost such nets, 26 to 242 of them. A copy of the first step's last
+  attempt, with the nets counted after each command, found them all wired
+  after the detailed route of the ECO's nets and 43 of them stripped by the
+  first antenna repair::
+
+      probe after detailed route: 0 watched nets without wires:
+      probe after repair_antennas: 43 watched nets without wires: _0184_ _0888_ _1503_ ...
+      probe after antenna route: 41 watched nets without wires: ...
+
+  The router routed 2 of them again and reported no violation, and the
+  session checked only its own nets for wires, so it did not stop. The
+  scratch session now copies every wired net's wires before each antenna
+  repair and puts them back on the nets that the repair stripped, routes a
+  net that still loses its wires afresh in the next attempt, and
+  ``eco_splice.py`` stops when a net leaves without the wires it came in
+  with (commit 2256d81). On the same copy the repair stripped 41 nets, all
+  got their wires back, and the router then reported 6 violations, whose 72
+  nets the next attempt routes afresh. The splice's check fails on ``r10``'s
+  first step as it must::
+
+      eco_splice: 65 nets lost their wires in the scratch session, such as _0057_ _0149_ _0184_ _0888_ _1173_
+
+  No whole ECO has run with the fix yet.
 
 The other sign-off items on this database, which rest on the open nets'
 missing wires where they touch them:
@@ -169,7 +187,7 @@ What is open
 
 The group is signed off on ``r10`` and on ``r11``. The bank is not: it has
 no final database without open nets, so its sign-off, flat timing and clock
-report have no figures from this machine. The next work is the ECO's
-scratch route, to find the step that drops the 65 nets' wires and to make
-the session fail when any net loses its wires, then the bank's ECO again
-from ``r11``'s route stage.
+report have no figures from this machine. The bank's ECO with both fixes
+(names, stripped wires) has been started again from ``r11``'s route stage
+at commit 2256d81, as run ``r12``, and had not ended when this was
+written.

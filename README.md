@@ -40,8 +40,10 @@ sign-off read -0.019 ns of setup at one pad input, +0.007 ns of hold and
 177 slew pins, and passed DRC, the bench and the mutants, but the
 equivalence, crossing, power and gate-level checks, flat timing and the
 clock report could not run. `signoff/pending` lists every miss with its
-cause. The open nets come from the ECO's scratch route around the held
-wires, in a step not yet found, and are the next work.
+cause. The open nets came from the antenna repair inside the ECO's scratch
+route around the held wires, which stripped other nets' wires; the ECO now
+puts them back and stops on any net that loses its wires, and no whole ECO
+has run with that fix yet.
 
 The last complete run of both levels is `r5`, on an earlier machine, with
 the bank's ECO left out. Its bank met setup (+0.058 ns) and hold
