@@ -134,7 +134,11 @@ The bank's whole sign-off then failed on two faults of the ECO:
 
       eco_splice: 65 nets lost their wires in the scratch session, such as _0057_ _0149_ _0184_ _0888_ _1173_
 
-  No whole ECO has run with the fix yet.
+  The next attempt of that copy, with those 72 nets added, restored 45, 26
+  and 21 stripped nets in its three antenna rounds, ended the first two
+  with no violation and the third with one, and handed 35 nets to a further
+  attempt, so the attempts converge but take 14 minutes each. No whole ECO
+  has run with the fix yet.
 
 The other sign-off items on this database, which rest on the open nets'
 missing wires where they touch them:
@@ -189,5 +193,7 @@ The group is signed off on ``r10`` and on ``r11``. The bank is not: it has
 no final database without open nets, so its sign-off, flat timing and clock
 report have no figures from this machine. The bank's ECO with both fixes
 (names, stripped wires) has been started again from ``r11``'s route stage
-at commit 2256d81, as run ``r12``, and had not ended when this was
-written.
+at commit 2256d81, as run ``r12``. Its first step, the clock step, routed
+its 35 nets in three attempts with no net stripped, and sign-off's routing
+check passes on that step's database (the same check found 65 open nets
+after ``r10``'s first step). The run had not ended when this was written.

@@ -62,3 +62,4 @@ r10,408354b,both,make signoff from a clean clone on a new machine,-0.019,-0.019,
 g11,ef7d20f,iob_group,trial from the tree on r10's placement,0.120,,0.030,0,0,219656,"launch roots aimed 0.07 ns ahead of the edge registers' mean and single-drive root cells; signoff whole run SIGNOFF PASS: setup +0.120 ns at pad_o[1] at ss, hold +0.030 ns at ff (core_rst_n removal at pin 5's capture register); pad registers 2.537 to 2.727 ns at ss"
 r11,e336434,both,make signoff from a clean clone (bank ECO stopped),0.120,,0.030,0,0,219656,"clone at ef7d20f: the group repeated g11, SIGNOFF PASS, own checks pass (scan flush, four-state reset, delay line in simulation and STA); bank routed at -0.007 ns ss and +0.063 ns ff with 146 slew pins; ECO at ed9756e (buf_2 left out, 30% slew margin): first slow step sized or added 198 cells and routed 749 nets, slew pins 346 at -0.047 ns, then DPL-0033 at an SRAM tie cell; change taken out (e336434), ECO restarted from the route stage and stopped in its first slow step"
 eco1p,097e28c,iob_bank,copy of r10's first ECO step's last scratch route,,,,,,,"nets counted after each command: none lost after the ECO nets' detailed route, 43 stripped by the first antenna repair, 41 still without wires after its route, 65 after the third round; with the wires copied and put back (2256d81): 41 restored, then 6 violations and 72 nets for the next attempt; eco_splice.py's new check fails on r10's step with 65 nets"
+r12,2256d81,both,r11's checkout resumed by stamps (bank ECO running when recorded),,,,,,,"the group's ECO ran again for the new cell names and came out as r11's; the bank's ECO restarted from r11's route stage: first step (clock) routed 35 nets in three attempts, passed the splice's lost-wire check, and sign-off's routing check passes on its database (no open net); not ended when recorded"
