@@ -9,6 +9,87 @@
 # port, one a round, as long as the edge stays inside the forwarded-clock
 # window after the fabric port registers' mean.
 
+# Group clock pins
+# The trunk's branches to the four groups are equal in length, but routed
+# and extracted the west side's spans carry more capacitance than the east's
+# (0.101 against 0.085 pF on the first span in run r16), so groups 2 and 3
+# took the clock 0.05 ns before groups 0 and 1 at ss. Group 3's word
+# registers were then the bank's earliest sinks, 0.704 ns before the latest.
+# While the groups' registers spread over eco_group_tolerance_ns, one trunk
+# buffer a round that serves only early groups is sized down, the one whose
+# smaller size brings the four closest together.
+set group_lib [lindex $macro_libs($corner) end]
+proc group_registers {} {
+  global group_pins group_lib
+  set values [dict create]
+  foreach pin $group_pins {
+    set slew [expr {([get_property $pin slew_max_rise] + [get_property $pin slew_min_rise]) / 2}]
+    dict set values [get_full_name $pin] [expr {[arrival $pin] + [register_insertion $group_lib $slew]}]
+  }
+  return $values
+}
+proc spread {values} {
+  set values [dict values $values]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+proc trunk_groups {cell} {
+  set found {}
+  foreach pin [driven_pins [get_nets -of_objects [get_pins $cell/X]]] {
+    set load [get_cells -of_objects $pin]
+    if {[get_property $load ref_name] eq "iob_group"} {
+      lappend found [get_full_name $pin]
+    } elseif {[regexp {__(clkbuf|clkdlybuf4s\d+)_\d+$} [get_property $load ref_name]]} {
+      lappend found {*}[trunk_groups [get_full_name $load]]
+    }
+  }
+  return $found
+}
+
+set registers [group_registers]
+puts [format "Group registers: %s, spread %.3f ns" \
+  [join [lmap {pin value} $registers {format "%s %.3f ns" $pin $value}] ", "] [spread $registers]]
+if {[spread $registers] > $eco_group_tolerance_ns} {
+  set latest [tcl::mathfunc::max {*}[dict values $registers]]
+  set best [list {} {} [spread $registers]]
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![regexp {^(trunk|repeater|split)_(west|east)$|^branch_\d+$} $cell]} {
+      continue
+    }
+    set served [trunk_groups $cell]
+    set early [llength $served]
+    foreach pin $served {
+      if {[dict get $registers $pin] > $latest - $eco_group_tolerance_ns / 2} {
+        set early 0
+      }
+    }
+    if {!$early} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    regexp {_(\d+)$} $original -> drive
+    foreach size {8 4 2} {
+      if {$size >= $drive} {
+        continue
+      }
+      replace_cell $cell sky130_fd_sc_hd__clkbuf_$size
+      set slew [get_property [get_pins $cell/X] slew_max_rise]
+      set trial [spread [group_registers]]
+      if {$slew <= $eco_clock_slew_ns && $trial < [lindex $best 2] - 0.005} {
+        set best [list $cell sky130_fd_sc_hd__clkbuf_$size $trial]
+      }
+    }
+    replace_cell $cell $original
+  }
+  lassign $best cell master trial
+  if {$cell eq ""} {
+    puts "Group registers: no smaller trunk buffer brings them closer"
+  } else {
+    replace_cell $cell $master
+    puts [format "Group registers: %s sized to %s, spread %.3f ns" $cell $master $trial]
+  }
+}
+
 # Port and its buffer
 set port_net [port_net word_clk_out]
 set port_driver [get_pins -of_objects $port_net -filter "direction == output"]

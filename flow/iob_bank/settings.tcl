@@ -167,6 +167,10 @@ set eco_leaf_reach_um 100
 set eco_clock_tcl flow/iob_bank/eco_clock.tcl
 set eco_forward_lag_ns 0.2
 set eco_forward_window_ns 0.3
+# The groups' registers are held within this spread of each other at ss,
+# by the sizes of the trunk's buffers (flow/iob_bank/eco_clock.tcl). The
+# plan allows the I/O registers 0.15 ns about their mean.
+set eco_group_tolerance_ns 0.03
 
 # Routing
 set route_setup_margin_ns 0.1
