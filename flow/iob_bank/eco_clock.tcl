@@ -1,13 +1,121 @@
-# iob_bank forwarded word clock in the ECO's clock step
+# iob_bank clock work in the ECO's clock step
 #
-# Flat timing in shift mode counts the output hold of word_clk_out from the
-# mean of every edge register of the bank, most of them the groups'. In run
-# r5 the edge left 0.032 ns after that mean at ff and the hold missed by
-# 0.018 ns. The leaf pads lift the top's registers towards the groups', but
-# not the port. While the port's edge lies more than half a step under its
-# aim on this extraction, a buffer goes between the port's buffer and the
-# port, one a round, as long as the edge stays inside the forwarded-clock
-# window after the fabric port registers' mean.
+# Signal nets whose driver is the largest buffer
+# The slow step sizes up a buffer that drives a pin over the slew limit. Where
+# the driver is already the largest buffer, the far pins are slow because of
+# the wire's resistance. In run r21 two nets from the channel between
+# groups 2 and 3 ran down to the strip and 730 um west along it, with
+# 0.31 pF of wire: their drivers' outputs slewed in 0.32 ns and their 34 far
+# pins in 1.21 ns. Such a net gets a buffer for its slow pins halfway along
+# the path to them, a path that runs first along the side that keeps it out
+# of the macros.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set violators [utl::teeStringEnd]
+set slow_pins [dict create]
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[get_property $driver ref_name] eq "sky130_fd_sc_hd__buf_16"} {
+    dict lappend slow_pins [get_full_name $driver] $pin
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc in_macro {x y} {
+  global macro_boxes
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set split 0
+dict for {driver_name pins} $slow_pins {
+  set driver [get_pins -of_objects [get_cells $driver_name] -filter "direction == output"]
+  lassign [pin_centre $driver] x0 y0
+  set x1 [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 0}]] / [llength $pins]}]
+  set y1 [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 1}]] / [llength $pins]}]
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+  if {![in_macro $x0 $y1]} {
+    set step [expr {min($half, abs($y1 - $y0))}]
+    set y [expr {$y0 + ($y1 > $y0 ? $step : -$step)}]
+    set x [expr {$x0 + ($x1 > $x0 ? $half - $step : $step - $half)}]
+  } else {
+    set step [expr {min($half, abs($x1 - $x0))}]
+    set x [expr {$x0 + ($x1 > $x0 ? $step : -$step)}]
+    set y [expr {$y0 + ($y1 > $y0 ? $half - $step : $step - $half)}]
+  }
+  set name ${name_prefix}_split[incr split]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] \
+    -net [get_nets -of_objects $driver] -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  puts [format "Slew: %s is the largest buffer; its %d pins over the limit go to %s at (%.1f, %.1f) um" \
+    $driver_name [llength $pins] $name $x $y]
+}
+
+# Trunk inputs over the slew target
+# In run r21 the south word root drove both halves of its tier, 1,730 um of
+# ruled wire, and the east half's buffer took its input in 0.77 ns at ss
+# against the 0.75 ns limit. A trunk buffer whose input is over
+# eco_trunk_slew_ns gets a driver of its own beside its driver, on that
+# driver's input net, and the driver's net is routed again without it. The
+# buffer with the fastest input stays on the driver, which in r21 took the
+# west half's input to 0.735 ns.
+set slow_trunks [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(word_(south|north)_\w+|trunk_(west|east)|repeater_\w+|split_\w+|branch_\d+)$} $name]
+      || ![string match *clkbuf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins $name/A]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $eco_trunk_slew_ns} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend slow_trunks [get_full_name $driver] [list $name $slew]
+  }
+}
+set twins 0
+foreach {driver_name slow} $slow_trunks {
+  set driver [get_cells $driver_name]
+  set others 0
+  foreach load [driven_pins [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]] {
+    if {![string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} {
+      incr others
+    }
+  }
+  set slow [lsort -real -index 1 $slow]
+  if {[llength $slow] == $others} {
+    set slow [lrange $slow 1 end]
+  }
+  foreach entry $slow {
+    lassign $entry name slew
+    set pin [get_pins $name/A]
+    set old_net [get_nets -of_objects $pin]
+    set feed [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
+    set twin ${name_prefix}_${name}_driver
+    add_buffer [get_property $driver ref_name] $twin [box_centre [[sta::sta_to_db_inst $driver] getBBox]] [list $pin]
+    set twin_input [[$block findInst $twin] findITerm A]
+    $twin_input disconnect
+    $twin_input connect $feed
+    lappend ::reroute_nets [get_full_name $old_net]
+    incr twins
+    puts [format "Trunk: %s took its input in %.3f ns, now driven by %s beside %s" $name $slew $twin $driver_name]
+  }
+}
 
 # Group clock pins
 # The trunk's branches to the four groups are equal in length, but routed
@@ -17,7 +125,9 @@
 # registers were then the bank's earliest sinks, 0.704 ns before the latest.
 # While the groups' registers spread over eco_group_tolerance_ns, one trunk
 # buffer a round that serves only early groups is sized down, the one whose
-# smaller size brings the four closest together.
+# smaller size brings the four closest together. This comes after the move
+# of all four against the top's latest sink below, which sizes both sides
+# together and may leave them twice the tolerance apart.
 set group_lib [lindex $macro_libs($corner) end]
 proc group_registers {} {
   global group_pins group_lib
@@ -45,6 +155,75 @@ proc trunk_groups {cell} {
   return $found
 }
 
+# Groups against the bank's latest sink
+# The groups' earliest registers sit the view's minimum clock-tree path
+# behind the group pin, and the bank's latest sinks are top word registers
+# and SRAM clock pins. In run r21 the top's word tree came out 0.17 ns
+# later than in r16 (up to 5.220 ns at ss), the groups did not move, and
+# the skew between them went over the limit. While the groups' earliest
+# register lies more than eco_group_window_ns under the top's latest sink,
+# the two sides' trunk buffers at one level are sized down together: the
+# pair that brings it closest to that window, keeps the four groups within
+# twice their tolerance and leaves the top's sinks the latest.
+lassign [clock_tree_path $group_lib] tree_min tree_max
+set zero_slew_insertion [register_insertion $group_lib 0.0]
+proc group_span {} {
+  global group_pins group_lib tree_min tree_max zero_slew_insertion
+  set earliest {}
+  set latest {}
+  foreach pin $group_pins {
+    set slew [expr {([get_property $pin slew_max_rise] + [get_property $pin slew_min_rise]) / 2}]
+    set base [expr {[arrival $pin] + [register_insertion $group_lib $slew] - $zero_slew_insertion}]
+    lappend earliest [expr {$base + $tree_min}]
+    lappend latest [expr {$base + $tree_max}]
+  }
+  return [list [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+}
+set top_latest [tcl::mathfunc::max {*}[lmap pin $top_sinks {arrival $pin}]]
+set group_aim [expr {$top_latest - $eco_group_window_ns}]
+lassign [group_span] group_earliest group_latest
+puts [format "Groups against the top: earliest group register %.3f ns, latest %.3f ns, top's latest sink %.3f ns, aim %.3f ns" \
+  $group_earliest $group_latest $top_latest $group_aim]
+if {$group_earliest < $group_aim - 0.01} {
+  set allowed [expr {max(2 * $eco_group_tolerance_ns, [spread [group_registers]])}]
+  set best [list {} {} [expr {$group_aim - $group_earliest}] $group_earliest]
+  foreach pair {{trunk_west trunk_east} {repeater_west repeater_east} {split_west split_east}} {
+    set originals [lmap cell $pair {[[$block findInst $cell] getMaster] getName}]
+    foreach west_size {16 8 4 2} {
+      foreach east_size {16 8 4 2} {
+        set masters [list sky130_fd_sc_hd__clkbuf_$west_size sky130_fd_sc_hd__clkbuf_$east_size]
+        if {$masters eq $originals} {
+          continue
+        }
+        foreach cell $pair master $masters {
+          replace_cell $cell $master
+        }
+        set slew [tcl::mathfunc::max {*}[lmap cell $pair {get_property [get_pins $cell/X] slew_max_rise}]]
+        lassign [group_span] earliest latest
+        set miss [expr {abs($group_aim - $earliest)}]
+        if {$slew <= $eco_clock_slew_ns && $latest <= $top_latest && [spread [group_registers]] <= $allowed \
+            && $miss < [lindex $best 2] - 0.01} {
+          set best [list $pair $masters $miss $earliest]
+        }
+      }
+    }
+    foreach cell $pair master $originals {
+      replace_cell $cell $master
+    }
+  }
+  lassign $best pair masters miss earliest
+  if {$pair eq ""} {
+    puts "Groups against the top: no pair of trunk buffers brings them closer"
+  } else {
+    foreach cell $pair master $masters {
+      replace_cell $cell $master
+    }
+    puts [format "Groups against the top: %s sized to %s, earliest group register %.3f ns" \
+      [join $pair " and "] [join $masters " and "] $earliest]
+  }
+}
+
+# Groups among themselves
 set registers [group_registers]
 puts [format "Group registers: %s, spread %.3f ns" \
   [join [lmap {pin value} $registers {format "%s %.3f ns" $pin $value}] ", "] [spread $registers]]
@@ -89,6 +268,16 @@ if {[spread $registers] > $eco_group_tolerance_ns} {
     puts [format "Group registers: %s sized to %s, spread %.3f ns" $cell $master $trial]
   }
 }
+
+# Forwarded word clock
+# Flat timing in shift mode counts the output hold of word_clk_out from the
+# mean of every edge register of the bank, most of them the groups'. In run
+# r5 the edge left 0.032 ns after that mean at ff and the hold missed by
+# 0.018 ns. The leaf pads lift the top's registers towards the groups', but
+# not the port. While the port's edge lies more than half a step under its
+# aim on this extraction, a buffer goes between the port's buffer and the
+# port, one a round, as long as the edge stays inside the forwarded-clock
+# window after the fabric port registers' mean.
 
 # Port and its buffer
 set port_net [port_net word_clk_out]

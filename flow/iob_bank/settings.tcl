@@ -157,7 +157,10 @@ set eco_balance_roots 0
 # flow's extraction reads the leaf that failed sign-off's 0.15 ns limit at
 # tt (0.33 ns at ss in sign-off) at 0.45 ns, and the next leaves, which pass
 # sign-off, at 0.31 ns and under (run b13).
-set eco_clock_slew_ns 0.35
+# In run r21 a leaf whose registers read 0.25 ns here and whose SRAM clock
+# pin 230 um away read 0.337 ns, under the 0.35 ns used until then, failed
+# sign-off at tt (0.156 ns), so the target is 0.3 ns.
+set eco_clock_slew_ns 0.3
 set eco_leaf_reach_um 100
 # word_clk_out is aimed this far after the later of the fabric port
 # registers' mean and the mean of every edge register, and kept inside the
@@ -169,8 +172,18 @@ set eco_forward_lag_ns 0.2
 set eco_forward_window_ns 0.3
 # The groups' registers are held within this spread of each other at ss,
 # by the sizes of the trunk's buffers (flow/iob_bank/eco_clock.tcl). The
-# plan allows the I/O registers 0.15 ns about their mean.
-set eco_group_tolerance_ns 0.03
+# plan allows the I/O registers 0.15 ns about their mean, and in run r21 the
+# group's own I/O registers spread 0.30 ns, so group 3, 0.027 ns early,
+# took them to 0.151 ns under the mean.
+set eco_group_tolerance_ns 0.015
+# The groups' earliest registers are brought within this window of the
+# top's latest sink, which keeps 0.05 ns of the 0.7 ns skew limit for the
+# routes that the sizing changes.
+set eco_group_window_ns 0.65
+# A trunk buffer whose input slews over this at ss gets a driver of its
+# own (flow/iob_bank/eco_clock.tcl), under the SDC's 0.75 ns limit so
+# that the routes which follow keep it.
+set eco_trunk_slew_ns 0.7
 
 # Routing
 set route_setup_margin_ns 0.1
