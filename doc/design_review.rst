@@ -209,7 +209,9 @@ the word open.
      - The ``word_clk_out`` entry of the clock report: 0.198 ns after the
        fabric port registers' mean at ss and 0.066 ns at ff, and the
        shift-mode output hold passes in the bank's sign-off (+0.007 ns) and
-       flat (+0.023 ns at ff), run ``r16``. Closed
+       flat (+0.023 ns at ff), run ``r16``. In run ``r21`` and trial
+       ``e21`` the edge came 0.301 ns after that mean at ss, 1 ps outside
+       the window, so the row is open again for the current flow
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.

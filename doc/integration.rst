@@ -10,19 +10,22 @@ connect, time and test the bank from the hand-off folder. The ports and
 registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
-The bank is not signed off: its clock skew at ss is 0.704 ns against
-0.7 ns. Every figure below names the run that made it, and
-``runs/runs.csv`` lists each run with its commit. Run ``r16`` is the
-current routed bank, built by ``make signoff`` at commit 25b988e. Both
-levels give SIGNOFF PASS on it, flat timing passes in both modes at ss and
-ff, and every own check passes but the clock report. The counted registers
-come from run ``b11r``, the same flow on an earlier placement, and the pin
-positions from the abstract of run ``b9``; each says so in its run column.
-The reports in ``runs/`` (``port_budgets.txt``, ``clock_arrival.txt``,
-``flat_timing.txt``, ``ir_power.txt`` and ``physical.txt``), which the
-hand-off folder carries, are generated from ``r16``. Figures that rest on
-the groups' timing views or on the SRAMs' typical-only view are estimates
-and are marked so.
+The bank is not signed off. The hand-off and every figure below come from
+run ``r16``, built by ``make signoff`` at commit 25b988e on a build that a
+clean clone had started. It is the best routed bank so far: both levels
+give SIGNOFF PASS on it, flat timing passes in both modes at ss and ff, and
+every own check passes but the clock report, whose skew at ss is 0.704 ns
+against 0.7 ns. The later clean run ``r21`` came out with another layout
+and misses more (bank slew, clock slew at tt, skew 0.821 ns), and the ECO
+that mends those on ``r21``'s route (trial ``e21``) has not yet run in a
+whole build; ``runs/closure_r21.rst`` records both. ``runs/runs.csv`` lists
+each run with its commit. The counted registers come from run ``b11r``, the
+same flow on an earlier placement, and the pin positions from the abstract
+of run ``b9``; each says so in its run column. The reports in ``runs/``
+(``port_budgets.txt``, ``clock_arrival.txt``, ``flat_timing.txt``,
+``ir_power.txt`` and ``physical.txt``), which the hand-off folder carries,
+are generated from ``r16``. Figures that rest on the groups' timing views or
+on the SRAMs' typical-only view are estimates and are marked so.
 
 Hand-off folder
 ---------------

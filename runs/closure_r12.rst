@@ -302,14 +302,5 @@ the skew stays listed in ``signoff/pending`` with its best figure,
 What is open
 ------------
 
-Both levels sign off on ``r16`` and flat timing passes, but the clock
-report's skew misses its limit by 4 ps. Its cause is the placement of
-sequencer 2's registers in the corridor west of SRAM 2, far from the
-quarter buffer that feeds their leaves, against group 3's word registers,
-which are the earliest because the trunk reaches groups 2 and 3 about
-0.05 ns before groups 0 and 1. The next attempts, in the order we would
-take them: balance the four group clock pins in the tree stage, so that
-groups 2 and 3 are no longer early; and place the sequencers' registers
-near their leaves by region. ``r16`` continued a build that ``r14`` had
-started from a clean clone; a ``make signoff`` from a clean checkout at the
-final commit has not completed, and the release has not been cut.
+``r16``'s skew miss and the clean runs that followed are taken up in
+``runs/closure_r21.rst``.

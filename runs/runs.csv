@@ -73,3 +73,8 @@ r17,9988694,iob_bank,"trial: r16's build copied, bank ECO with late-leaf twins (
 r18,1ded33e,iob_bank,"trial: r16's build copied, bank ECO with the late leaves moved up (stopped)",-0.038,,,,,,first clock step moved leaves 31 and 32 of the south word quarter 2 to their parent's input net; leaf 30 became the latest sink at 5.053 ns and the moved registers came to 4.296 ns at ss; the slow step's scratch route grew from 6 to 13 to 39 nets; stopped for time and taken out (d48a5a7)
 r16s,25b988e,both,signoff run --record on r16's databases,0.079,,0.007,,0,226734,"both levels SIGNOFF PASS and recorded in runs/signoff.csv: group setup +0.038 ns at ss and hold +0.078 ns at ff; bank setup +0.079 ns at ss, hold +0.007 ns at ff (shift), IR drop 0.039%, power 90.29 mW (estimate), mutants 93% and 70%"
 h16,25b988e,both,make handoff RUN=r16 and its SDC check,,,,,,,"37 files with MANIFEST (tree marked dirty by the deliverable reports that make deliverables RUN=r16 had just written in the checkout); the 12 standalone SDCs (2 levels, 2 modes, 3 corners) time as the flow does within 0.005 ns in a fresh sta session; check-handoff-sdc-selftest fails on each damaged copy as it must"
+r19,4ca143a,both,make signoff from a clean clone (stopped at the group's ECO by the end of a session),,,,,,,"flow identical to r16's; stopped during the group's first slow ECO step, so no figure"
+r20,6bee3af,both,make signoff from a clean clone (stopped at the bank's route),,,,,,,"flow identical to r16's; stopped once the group-pin balancing of e20 was committed, since its result would not be the final commit's"
+e20,a3cc382,iob_bank,"trial: bank ECO, finish, flat timing, clock report and bank sign-off on r16's bank route at 4 threads",0.082,,0.023,,0,,"clock step sized split_east to clkbuf_4, group registers 4.561/4.560/4.586/4.579 ns at ss (spread 0.025 ns, was 0.058 ns); 15 nets routed in two attempts; clock report skew 0.647 ns at ss and 0.225 ns at ff (CLOCK PASS); flat setup +0.165 ns at ss, hold +0.023 ns at ff, both modes (FLAT PASS); bank sign-off setup +0.079 ns, hold +0.007 ns, every check passed but lvs, levels and record (power 32.9 against 90.3 mW), which need the group's own sign-off in the same build folder"
+r21,a3cc382,both,make signoff from a clean clone,0.052,,0.030,0,0,227725,"group SIGNOFF PASS (setup +0.120 ns at ss, hold +0.030 ns at ff); its floorplan differs from r14's in 33 pad registers (an ordering by object handle), so the whole layout differs; bank SIGNOFF FAIL on electrical (70 pins over the slew limit at ss: 68 on two crossing nets driven by buf_16, 1.24 ns, and the south word trunk's east half at 0.77 ns) and clocks (clock slew 0.156 ns at tt on nine registers of a leaf that also drives SRAM 3's clk0); bank setup +0.052 ns, hold +0.037 ns; flat timing passes (setup +0.083 ns, hold +0.058 ns); clock report fails: skew 0.821 ns at ss (group 3's I/O register 4.407 ns to SRAM 2's clk0 5.229 ns), group 3's I/O registers 0.151 ns under T, word_clk_out 0.301 ns after the fabric mean; every other own check passes"
+e21,f984faa,iob_bank,"trial: bank ECO at 8 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.087,,0.042,,0,,"two slow nets split halfway, word_south_east given its own driver, SRAM 3's clk0 leaf split, split_west/east to clkbuf_4 then clkbuf_2; clock step nets routed in 3, 2 and 2 attempts; no slew pin, clock slew passes at tt; clock report skew 0.570 ns at ss (was 0.821), I/O registers within 0.118 ns of T, word_clk_out 0.301 ns after the fabric mean (fails by 1 ps, as in r21); flat setup +0.109 ns, hold +0.043 ns"

@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `r16`, commit 25b988e): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
+The bank after routing (run `r21`, commit a3cc382): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -21,32 +21,40 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been cut. Of the
-acceptance checks, one target is missed: the clock skew across the bank is
-0.704 ns at ss against 0.7 ns.
+The design is **not signed off**, and release 1.0 has not been cut.
 
-Run `r16` (`runs/closure_r12.rst`) is `make signoff` at commit 25b988e, at 8
-threads, on a build that run `r14` had started from a clean clone on this
-machine; every stage whose scripts changed ran again. Both levels give
-SIGNOFF PASS: the group with setup +0.038 ns at ss and hold +0.078 ns at
-ff, the bank with setup +0.079 ns at ss and hold +0.007 ns at ff (shift
-mode), both modes at ss, tt and ff, the bank reading the groups by their
-views. Flat timing of both levels with their netlists and SPEF passes in
-both modes at ss and ff (worst setup +0.094 ns, worst hold +0.023 ns). Our
-own checks pass, apart from the clock report: scan flush through every chain
-of both levels, four-state reset, the delay line in simulation and STA,
-layout targets and SRAM reads.
+The last `make signoff` from a clean clone is run `r21` at commit a3cc382,
+at 8 threads (`runs/closure_r21.rst`). The group gives SIGNOFF PASS (setup
++0.120 ns at ss, hold +0.030 ns at ff, both modes at ss, tt and ff). The
+bank fails sign-off on two checks: 70 pins over the slew limit at ss, 68 of
+them on two nets between the tiers whose wire, not their `buf_16` drivers,
+sets the slew, and the clock slew of nine registers at tt (0.156 ns against
+0.15 ns) on a leaf that also drives an SRAM clock pin 230 um away. Its
+setup (+0.052 ns) and hold (+0.037 ns) pass, and so does flat timing in both
+modes at ss and ff (+0.083 ns and +0.058 ns). The clock report fails on the
+skew (0.821 ns at ss), on group 3's I/O registers (0.151 ns under T) and on
+`word_clk_out` (0.301 ns after the fabric port registers' mean, window
+0.3 ns). Every other own check passes.
 
-The clock report measures 0.704 ns of skew at ss, from group 3's earliest
-word register (4.345 ns) to sequencer 2's registers in the corridor west of
-SRAM 2 (5.049 ns). Four attempts are recorded: the tree stage's balancing
-(0.723 ns in `r5`), the ECO's padding of the top's early leaves (0.704 ns in
-`r14` to `r16`), twins of the late leaves (trial `r17`, which made the
-latest sink later) and moving the late leaves one level up the tree (trial
-`r18`, whose first round left the third leaf as the latest sink and whose
-scratch route then diverged). Both trials were taken out, so the committed
-flow is the one of `r16`. `signoff/pending` lists
-the item with its figure and cause.
+The bank's ECO now repairs those items in its clock step (commit f984faa):
+a buffer halfway along a net whose largest driver still misses slew, a
+driver of its own for a trunk buffer with a slow input, a lower clock-leaf
+slew target, and the four groups moved together against the top's latest
+sink and then brought within 0.015 ns of each other. Trial `e21` ran that
+ECO on `r21`'s routed bank: the slew and clock checks of sign-off pass,
+the skew is 0.570 ns and the I/O registers lie within 0.118 ns of T, but
+`word_clk_out` is still 0.301 ns late. `signoff/pending` lists that item
+with its figure, cause and the earlier attempts. A `make signoff` from a
+clean clone at f984faa (run `r22`) had not finished when this was written.
+
+Run `r16`, on a build that `r14` had started from a clean clone, gave
+SIGNOFF PASS at both levels with only the skew over its limit (0.704 ns).
+The hand-off folder, the deliverable reports in `runs/` and the integration
+notes come from `r16`, the best routed bank so far. `r21` did not repeat
+`r14`'s layout: the group's floorplan script places
+the pad registers in an order that changes from run to run
+(`runs/closure_r21.rst`, Repeatability), so two clean runs at one commit can
+give different layouts, and each run's figures stand for its own build.
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -55,22 +63,24 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.038 ns at ss, hold +0.078 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r16` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.079 ns at ss, hold +0.007 ns at ff (SIGNOFF PASS; estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.094 ns at ss and hold +0.023 ns at ff in both modes | `r16` |
-| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r16` |
-| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r16` |
-| Group utilization | 50% | 49.5% placed, 55.0% routed | `r16` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `r16` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.049 ns at ss; skew 0.704 ns at ss (fails) and 0.246 ns at ff (`runs/clock_arrival.txt`) | `r16` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: within 0.101 ns at ss and 0.037 ns at ff; `word_clk_out` 0.198 and 0.066 ns after the fabric port registers' mean (limit 0.3) | `r16` |
-| Hold buffers | under 8% of cell area | group 1.16%; bank 2.61% (1,866 top and 4 x 253 group buffers) | `r16` |
-| Static IR drop | 1% group and 2% top | group 0.015% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r16` |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r16` |
-| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.449 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.126 ns (gate level, routed SDF) | `r16` |
-| Four-state reset | no control output unknown | none unknown after release (gate level) | `r16` |
-| SRAM read setup at ss | positive, an estimate | +8.191 ns on the routed bank, worst of the eight read ports | `r16` |
-| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r16` |
-| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r16` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.120 ns at ss, hold +0.030 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r21` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.052 ns at ss, hold +0.037 ns at ff (estimate: group views and typical-only SRAM views); the bank's sign-off fails on slew, see below. Flat with the groups' netlists and SPEF: setup +0.083 ns at ss and hold +0.058 ns at ff in both modes | `r21` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 70 pins over 0.75 ns at ss (worst 1.241 ns) and nine register clock pins at 0.156 ns at tt (fail); no pin over in trial `e21` | `r21`, `e21` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r21` |
+| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r21` |
+| Group utilization | 50% | 49.5% placed, 55.0% routed | `r21` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r21` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.229 ns at ss; skew 0.821 ns at ss (fails) and 0.278 ns at ff; 0.570 ns and 0.218 ns in trial `e21` | `r21`, `e21` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.151 ns at ss (fails) and 0.063 ns at ff; 0.118 ns at ss in `e21` | `r21`, `e21` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.301 ns at ss (fails) and 0.102 ns at ff, the same in `e21` | `r21`, `e21` |
+| Hold buffers | under 8% of cell area | group 1.16%; bank 2.61% (1,869 top and 4 x 247 group buffers) | `r21` |
+| Static IR drop | 1% group and 2% top | group 0.015% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r21` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r21` |
+| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.417 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.143 ns (gate level, routed SDF) | `r21` |
+| Four-state reset | no control output unknown | none unknown after release (gate level) | `r21` |
+| SRAM read setup at ss | positive, an estimate | +7.020 ns on the routed bank, worst of the eight read ports | `r21` |
+| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r21` |
+| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r21` |
 
 The bank's sign-off figures rest on the groups' timing views and the SRAMs'
 typical-only view, so they are estimates; flat timing reads the groups'
