@@ -329,17 +329,44 @@ set ceiling [expr {$fabric_mean + $eco_forward_window_ns}]
 puts [format "Forwarded clock: word_clk_out %.3f ns, fabric port registers' mean %.3f ns (%d), edge registers' mean %.3f ns (%d top, %d a group), aim %.3f ns, ceiling %.3f ns" \
   $port_edge $fabric_mean [llength $fabric_registers] $bank_mean [llength $top_registers] $group_registers $aim $ceiling]
 
+# Port at the top of its window
+# In run r21 and trial e21 the port's edge came 0.301 ns after the fabric
+# port registers' mean, 1 ps past the window, since the tree stage hangs the
+# port's buffer on placement estimates and the step below can only delay
+# it. Within 10 ps of the ceiling, the cell that drives the port takes its
+# input one level up the tree, from the input net of the buffer that fed it,
+# and the step below then pads it towards its aim, no closer than 10 ps to
+# the ceiling. Both nets are routed again.
+if {$port_edge > $ceiling - 0.01} {
+  set port_cell [get_cells -of_objects $port_driver]
+  set head [get_pins -of_objects $port_cell -filter "direction == input"]
+  set old_net [get_nets -of_objects $head]
+  set parent [get_cells -of_objects [get_pins -of_objects $old_net -filter "direction == output"]]
+  if {![regexp {__(clkbuf|clkdlybuf4s\d+)_\d+$} [get_property $parent ref_name]]} {
+    error "forwarded clock: [get_full_name $port_cell] is fed by [get_full_name $parent], which is no clock buffer"
+  }
+  set parent_net [get_nets -of_objects [get_pins -of_objects $parent -filter "direction == input"]]
+  set iterm [sta::sta_to_db_pin $head]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $parent_net]
+  lappend ::reroute_nets [get_full_name $old_net] [get_full_name $parent_net]
+  set port_edge [arrival $port_driver]
+  puts [format "Forwarded clock: %s moved from %s to %s, word_clk_out %.3f ns" \
+    [get_full_name $port_cell] [get_full_name $old_net] [get_full_name $parent_net] $port_edge]
+}
+
 # One buffer a round
-set forward_cell sky130_fd_sc_hd__clkbuf_2
-set forward_step_ns 0.18
-if {$aim - $port_edge <= $forward_step_ns / 2} {
-  puts "Forwarded clock: within half a step of its aim, left as it is"
-} elseif {$port_edge + $forward_step_ns > $ceiling} {
-  puts "Forwarded clock: a step would take it over the ceiling, left as it is"
+# The buffer's size sets the step. In trial e22 the port came 0.054 ns under
+# its aim after the move up, less than half of a clkbuf_2's 0.18 ns, and its
+# shift-mode output hold at ff missed by 0.008 ns. Each size is tried on
+# this extraction, and the one that lands closest to the aim, no closer than
+# 10 ps to the ceiling, is kept if it brings the edge closer.
+if {$aim - $port_edge <= 0.02} {
+  puts "Forwarded clock: within 0.02 ns of its aim, left as it is"
 } else {
   set port_buffer [$block findInst [get_full_name [get_cells -of_objects $port_driver]]]
   set name ${name_prefix}_forward
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $forward_cell] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
   set place [box_centre [$port_buffer getBBox]]
   snap_to_row $inst [ord::microns_to_dbu [lindex $place 0]] [ord::microns_to_dbu [lindex $place 1]]
   $inst setPlacementStatus PLACED
@@ -352,5 +379,24 @@ if {$aim - $port_edge <= $forward_step_ns / 2} {
   $driver_iterm connect $feed
   [$inst findITerm A] connect $feed
   [$inst findITerm X] connect [sta::sta_to_db_net $port_net]
-  puts "Forwarded clock: $name added ahead of the port"
+
+  set best {}
+  foreach size {1 2 4 8 16} {
+    replace_cell $name sky130_fd_sc_hd__clkbuf_$size
+    set edge [arrival [get_pins $name/X]]
+    if {$edge <= $ceiling - 0.01 && ($best eq "" || abs($edge - $aim) < abs([lindex $best 1] - $aim))} {
+      set best [list $size $edge]
+    }
+  }
+  if {$best eq "" || abs([lindex $best 1] - $aim) >= abs($port_edge - $aim)} {
+    odb::dbInst_destroy $inst
+    $driver_iterm disconnect
+    $driver_iterm connect [sta::sta_to_db_net $port_net]
+    odb::dbNet_destroy $feed
+    puts "Forwarded clock: no buffer size brings it closer to its aim under the ceiling, left as it is"
+  } else {
+    lassign $best size edge
+    replace_cell $name sky130_fd_sc_hd__clkbuf_$size
+    puts [format "Forwarded clock: %s (clkbuf_%d) added ahead of the port, word_clk_out %.3f ns" $name $size $edge]
+  }
 }
