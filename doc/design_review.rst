@@ -211,7 +211,10 @@ the word open.
        shift-mode output hold passes in the bank's sign-off (+0.007 ns) and
        flat (+0.023 ns at ff), run ``r16``. In run ``r21`` and trial
        ``e21`` the edge came 0.301 ns after that mean at ss, 1 ps outside
-       the window, so the row is open again for the current flow
+       the window. Trial ``e22`` takes the port's driver one level up the
+       tree and brings it to 0.203 ns at ss and 0.059 ns at ff, with the
+       shift-mode output hold at +0.016 ns; no whole run at that commit has
+       finished, so the row stays open
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.

@@ -17,8 +17,8 @@ give SIGNOFF PASS on it, flat timing passes in both modes at ss and ff, and
 every own check passes but the clock report, whose skew at ss is 0.704 ns
 against 0.7 ns. The later clean run ``r21`` came out with another layout
 and misses more (bank slew, clock slew at tt, skew 0.821 ns), and the ECO
-that mends those on ``r21``'s route (trial ``e21``) has not yet run in a
-whole build; ``runs/closure_r21.rst`` records both. ``runs/runs.csv`` lists
+that mends those on ``r21``'s route (trials ``e21`` and ``e22``) has not
+yet run in a whole build; ``runs/closure_r21.rst`` records both. ``runs/runs.csv`` lists
 each run with its commit. The counted registers come from run ``b11r``, the
 same flow on an earlier placement, and the pin positions from the abstract
 of run ``b9``; each says so in its run column. The reports in ``runs/``

@@ -1,5 +1,5 @@
-Runs e20, r21 and e21: the group clock pins, the trunk and the crossing nets
-==========================================================================
+Runs e20 to e22: the group clock pins, the trunk and the crossing nets
+=====================================================================
 
 Cause
 -----
@@ -220,9 +220,63 @@ clock report still fails on one item::
 
 The port's buffer is hung on a north-tier net by the tree stage, aimed
 0.15 ns after the fabric port registers' mean on placement estimates, and
-routed it comes 0.3 ns after it. The ECO can only add delay to the port, so
-it leaves it. Taking the port's buffer one level up the north tier on the
-extraction, and then padding it to its aim, is the next step for this item.
+routed it comes 0.3 ns after it. The ECO could only add delay to the port,
+so it left it.
+
+Trial e22: word_clk_out
+-----------------------
+
+The ECO's forwarded-clock step now moves the cell that drives the port one
+level up the tree, to the input net of the buffer that fed it, when the
+port's edge lies within 10 ps of the window's ceiling, and routes both nets
+again. A first version then padded the port by a ``clkbuf_2`` step
+(0.18 ns), which its aim did not allow: the port stayed 0.054 ns under its
+aim, and sign-off's shift-mode output hold at ``word_clk_out`` missed by
+0.008 ns at ff. The step now tries each ``clkbuf`` size on the extraction
+and keeps the one that lands closest to the aim, no closer than 10 ps to
+the ceiling (commit 1864dbd).
+
+``e22`` ran that ECO as ``e21`` did. Its first clock step moved the port's
+buffer ``output2225`` from ``clknet_leaf_3_word_north_quarter2_clk`` to
+``clknet_2_0__leaf_word_north_quarter2_clk`` and put a ``clkbuf_1`` ahead
+of the port, and the later rounds left it at its aim::
+
+    Forwarded clock: word_clk_out 5.052 ns, fabric port registers' mean 4.849 ns (1856), ..., aim 5.049 ns, ceiling 5.149 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - at ss unless stated (ns)
+     - ``e21``
+     - ``e22``
+   * - ``word_clk_out`` after the fabric mean, ss and ff
+     - 0.301, 0.102
+     - 0.203, 0.059
+   * - skew at ss, ff
+     - 0.570, 0.218
+     - 0.577, 0.217
+   * - I/O registers, furthest from T
+     - 0.118
+     - 0.124
+   * - flat setup at ss, hold at ff
+     - +0.109, +0.043
+     - +0.127, +0.042
+   * - bank setup at ss, hold at ff (sign-off)
+     - +0.087, +0.042
+     - +0.089, +0.016
+
+The clock report and flat timing pass, and sign-off's ``electrical``,
+``clocks`` and ``slack`` checks pass. Its ``routing`` check fails on one
+spacing violation that ``e21``'s route did not have::
+
+    fail rules/Metal_Spacing/met3: 1 ... net10435 and top_word_root_clk at 1774.850 457.300 um
+
+``net10435`` is one of the nets that the scratch route took up because they
+lay in the way of the ECO's nets, and ``top_word_root_clk`` is a ruled trunk
+net that the scratch session holds. The router reported no violation on
+its own nets, so the spacing was broken against a held wire. This is listed
+here as an open weakness of the ECO's route: the clean run at 1864dbd
+(``r23``) will show whether it comes back.
 
 Repeatability
 -------------

@@ -78,3 +78,6 @@ r20,6bee3af,both,make signoff from a clean clone (stopped at the bank's route),,
 e20,a3cc382,iob_bank,"trial: bank ECO, finish, flat timing, clock report and bank sign-off on r16's bank route at 4 threads",0.082,,0.023,,0,,"clock step sized split_east to clkbuf_4, group registers 4.561/4.560/4.586/4.579 ns at ss (spread 0.025 ns, was 0.058 ns); 15 nets routed in two attempts; clock report skew 0.647 ns at ss and 0.225 ns at ff (CLOCK PASS); flat setup +0.165 ns at ss, hold +0.023 ns at ff, both modes (FLAT PASS); bank sign-off setup +0.079 ns, hold +0.007 ns, every check passed but lvs, levels and record (power 32.9 against 90.3 mW), which need the group's own sign-off in the same build folder"
 r21,a3cc382,both,make signoff from a clean clone,0.052,,0.030,0,0,227725,"group SIGNOFF PASS (setup +0.120 ns at ss, hold +0.030 ns at ff); its floorplan differs from r14's in 33 pad registers (an ordering by object handle), so the whole layout differs; bank SIGNOFF FAIL on electrical (70 pins over the slew limit at ss: 68 on two crossing nets driven by buf_16, 1.24 ns, and the south word trunk's east half at 0.77 ns) and clocks (clock slew 0.156 ns at tt on nine registers of a leaf that also drives SRAM 3's clk0); bank setup +0.052 ns, hold +0.037 ns; flat timing passes (setup +0.083 ns, hold +0.058 ns); clock report fails: skew 0.821 ns at ss (group 3's I/O register 4.407 ns to SRAM 2's clk0 5.229 ns), group 3's I/O registers 0.151 ns under T, word_clk_out 0.301 ns after the fabric mean; every other own check passes"
 e21,f984faa,iob_bank,"trial: bank ECO at 8 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.087,,0.042,,0,,"two slow nets split halfway, word_south_east given its own driver, SRAM 3's clk0 leaf split, split_west/east to clkbuf_4 then clkbuf_2; clock step nets routed in 3, 2 and 2 attempts; no slew pin, clock slew passes at tt; clock report skew 0.570 ns at ss (was 0.821), I/O registers within 0.118 ns of T, word_clk_out 0.301 ns after the fabric mean (fails by 1 ps, as in r21); flat setup +0.109 ns, hold +0.043 ns"
+r22,f984faa,both,make signoff from a clean clone (stopped in the group's tree stage),,,,,,,"stopped once the forwarded-clock step of e22 was ready, so that the clean run would be at the final commit"
+e22,1864dbd,iob_bank,"trial: bank ECO at 8 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.089,,0.016,,1,,"as e21, and word_clk_out's buffer moved from clknet_leaf_3_word_north_quarter2_clk to its parent's input net with a clkbuf_1 ahead of the port; clock report passes (skew 0.577 ns at ss, I/O registers within 0.124 ns of T, word_clk_out 0.203 and 0.059 ns after the fabric mean); flat setup +0.127 ns, hold +0.042 ns (shift ff); sign-off electrical, clocks and slack pass (shift output hold +0.016 ns at ff), routing fails on one met3 spacing violation between net10435 and top_word_root_clk at (1774.85, 457.30) um"
+r23,1864dbd,both,"make signoff from a clean clone at the final commit (not finished when this row was written)",,,,,,,

@@ -36,16 +36,21 @@ skew (0.821 ns at ss), on group 3's I/O registers (0.151 ns under T) and on
 `word_clk_out` (0.301 ns after the fabric port registers' mean, window
 0.3 ns). Every other own check passes.
 
-The bank's ECO now repairs those items in its clock step (commit f984faa):
-a buffer halfway along a net whose largest driver still misses slew, a
-driver of its own for a trunk buffer with a slow input, a lower clock-leaf
-slew target, and the four groups moved together against the top's latest
-sink and then brought within 0.015 ns of each other. Trial `e21` ran that
-ECO on `r21`'s routed bank: the slew and clock checks of sign-off pass,
-the skew is 0.570 ns and the I/O registers lie within 0.118 ns of T, but
-`word_clk_out` is still 0.301 ns late. `signoff/pending` lists that item
-with its figure, cause and the earlier attempts. A `make signoff` from a
-clean clone at f984faa (run `r22`) had not finished when this was written.
+The bank's ECO now repairs those items in its clock step (commits f984faa
+and 1864dbd): a buffer halfway along a net whose largest driver still
+misses slew, a driver of its own for a trunk buffer with a slow input, a
+lower clock-leaf slew target, the four groups moved together against the
+top's latest sink and then brought within 0.015 ns of each other, and
+`word_clk_out`'s driver taken one level up the tree when it comes to the
+top of its window. Trial `e22` ran that ECO on `r21`'s routed bank: the
+clock report passes (skew 0.577 ns, I/O registers within 0.124 ns of T,
+`word_clk_out` 0.203 ns after the fabric port registers' mean), flat timing
+passes, and sign-off's slew, clock and slack checks pass, but its routing
+check finds one met3 spacing violation between a rerouted net and a held
+trunk wire. These are trials on a scratch copy, not a whole build. A
+`make signoff` from a clean clone at 1864dbd (run `r23`) had not finished
+when this was written. `signoff/pending` lists the clock report with its
+figures from `r21` and `e22`.
 
 Run `r16`, on a build that `r14` had started from a clean clone, gave
 SIGNOFF PASS at both levels with only the skew over its limit (0.704 ns).
@@ -65,14 +70,14 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 |---|---|---|---|
 | Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.120 ns at ss, hold +0.030 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r21` |
 | Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.052 ns at ss, hold +0.037 ns at ff (estimate: group views and typical-only SRAM views); the bank's sign-off fails on slew, see below. Flat with the groups' netlists and SPEF: setup +0.083 ns at ss and hold +0.058 ns at ff in both modes | `r21` |
-| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 70 pins over 0.75 ns at ss (worst 1.241 ns) and nine register clock pins at 0.156 ns at tt (fail); no pin over in trial `e21` | `r21`, `e21` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 70 pins over 0.75 ns at ss (worst 1.241 ns) and nine register clock pins at 0.156 ns at tt (fail); no pin over in trials `e21` and `e22` | `r21`, `e22` |
 | Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r21` |
 | Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r21` |
 | Group utilization | 50% | 49.5% placed, 55.0% routed | `r21` |
 | Channels between groups | at most 25 um | 24.52 um, all three | `r21` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.229 ns at ss; skew 0.821 ns at ss (fails) and 0.278 ns at ff; 0.570 ns and 0.218 ns in trial `e21` | `r21`, `e21` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.151 ns at ss (fails) and 0.063 ns at ff; 0.118 ns at ss in `e21` | `r21`, `e21` |
-| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.301 ns at ss (fails) and 0.102 ns at ff, the same in `e21` | `r21`, `e21` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.229 ns at ss; skew 0.821 ns at ss (fails) and 0.278 ns at ff; 0.577 ns and 0.217 ns in trial `e22` | `r21`, `e22` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.151 ns at ss (fails) and 0.063 ns at ff; 0.124 ns at ss in `e22` | `r21`, `e22` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.301 ns at ss (fails) and 0.102 ns at ff; 0.203 and 0.059 ns in trial `e22` | `r21`, `e22` |
 | Hold buffers | under 8% of cell area | group 1.16%; bank 2.61% (1,869 top and 4 x 247 group buffers) | `r21` |
 | Static IR drop | 1% group and 2% top | group 0.015% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r21` |
 | Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r21` |
