@@ -21,7 +21,11 @@ foreach line [split $violators \n] {
   if {$pin eq "" || [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
     continue
   }
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver_pin] != 1} {
+    continue
+  }
+  set driver [get_cells -of_objects $driver_pin]
   if {[get_property $driver ref_name] eq "sky130_fd_sc_hd__buf_16"} {
     dict lappend slow_pins [get_full_name $driver] $pin
   }
@@ -83,9 +87,9 @@ foreach inst [$block getInsts] {
   }
   set pin [get_pins $name/A]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $eco_trunk_slew_ns} {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    dict lappend slow_trunks [get_full_name $driver] [list $name $slew]
+  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$slew > $eco_trunk_slew_ns && [llength $driver_pin] == 1} {
+    dict lappend slow_trunks [get_full_name [get_cells -of_objects $driver_pin]] [list $name $slew]
   }
 }
 set twins 0
