@@ -275,8 +275,9 @@ spacing violation that ``e21``'s route did not have::
 lay in the way of the ECO's nets, and ``top_word_root_clk`` is a ruled trunk
 net that the scratch session holds. The router reported no violation on
 its own nets, so the spacing was broken against a held wire. This is listed
-here as an open weakness of the ECO's route: the clean run at 1864dbd
-(``r23``) will show whether it comes back.
+here as an open weakness of the ECO's route: the clean run ``r23`` at d88ffa4,
+which adds only a guard against a net driven from a port, will show
+whether it comes back.
 
 Repeatability
 -------------

@@ -48,7 +48,7 @@ clock report passes (skew 0.577 ns, I/O registers within 0.124 ns of T,
 passes, and sign-off's slew, clock and slack checks pass, but its routing
 check finds one met3 spacing violation between a rerouted net and a held
 trunk wire. These are trials on a scratch copy, not a whole build. A
-`make signoff` from a clean clone at 1864dbd (run `r23`) had not finished
+`make signoff` from a clean clone at d88ffa4 (run `r23`) had not finished
 when this was written. `signoff/pending` lists the clock report with its
 figures from `r21` and `e22`.
 
