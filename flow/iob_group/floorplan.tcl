@@ -292,8 +292,14 @@ dict for {pin lines} $stages {
       }
     }
     # The first row has taps at twice the spacing, so it is left to the port
-    # buffers and gates.
-    foreach register [lsort -unique $registers] {
+    # buffers and gates. The registers go in order of instance name, so that
+    # every run places them alike (object handles differ between runs).
+    set by_name [dict create]
+    foreach register $registers {
+      dict set by_name [$register getName] $register
+    }
+    foreach name [lsort [dict keys $by_name]] {
+      set register [dict get $by_name $name]
       if {![is_flop $register]} {
         continue
       }
