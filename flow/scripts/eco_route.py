@@ -68,19 +68,15 @@ def hold(net):
                 x, y = shape.getViaXY()
                 odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
-                # The router extends a held segment by half its width at
-                # each end once more, so the segment goes in without the
-                # extension that the path shape already has. Held as it was,
-                # every held wire end came 0.07 um nearer its neighbour on
-                # met1 (run b13).
+                # The router reads a box of shape type NONE as a path along
+                # its longer side and extends both ends by half the shorter
+                # side. Boxes shrunk to make up for that turned a short stub
+                # of the wide trunk rule round, so the router saw it 0.3 um
+                # short at each end and put a via 0.2 um from it on met3
+                # (trial e22). A STRIPE box is read as drawn.
                 box = shape.getBox()
-                x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
-                half = min(x1 - x0, y1 - y0) // 2
-                if x1 - x0 > y1 - y0:
-                    x0, x1 = x0 + half, x1 - half
-                elif y1 - y0 > x1 - x0:
-                    y0, y1 = y0 + half, y1 - half
-                odb.dbSBox_create(swire, shape.getTechLayer(), x0, y0, x1, y1, "NONE")
+                odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                  "STRIPE")
             count += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
