@@ -80,4 +80,7 @@ r21,a3cc382,both,make signoff from a clean clone,0.052,,0.030,0,0,227725,"group 
 e21,f984faa,iob_bank,"trial: bank ECO at 8 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.087,,0.042,,0,,"two slow nets split halfway, word_south_east given its own driver, SRAM 3's clk0 leaf split, split_west/east to clkbuf_4 then clkbuf_2; clock step nets routed in 3, 2 and 2 attempts; no slew pin, clock slew passes at tt; clock report skew 0.570 ns at ss (was 0.821), I/O registers within 0.118 ns of T, word_clk_out 0.301 ns after the fabric mean (fails by 1 ps, as in r21); flat setup +0.109 ns, hold +0.043 ns"
 r22,f984faa,both,make signoff from a clean clone (stopped in the group's tree stage),,,,,,,"stopped once the forwarded-clock step of e22 was ready, so that the clean run would be at the final commit"
 e22,1864dbd,iob_bank,"trial: bank ECO at 8 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.089,,0.016,,1,,"as e21, and word_clk_out's buffer moved from clknet_leaf_3_word_north_quarter2_clk to its parent's input net with a clkbuf_1 ahead of the port; clock report passes (skew 0.577 ns at ss, I/O registers within 0.124 ns of T, word_clk_out 0.203 and 0.059 ns after the fabric mean); flat setup +0.127 ns, hold +0.042 ns (shift ff); sign-off electrical, clocks and slack pass (shift output hold +0.016 ns at ff), routing fails on one met3 spacing violation between net10435 and top_word_root_clk at (1774.85, 457.30) um"
-r23,d88ffa4,both,"make signoff from a clean clone at d88ffa4, the last commit that changes the flow (not finished when this row was written)",,,,,,,
+r23,d88ffa4,both,make signoff from a clean clone at d88ffa4 (stopped by the session's end in the group's route stage),,,,,,,
+r24-a,d95642c,both,make signoff from a clean clone (stopped in the group's placement stage),,,,,,,"stopped once the ECO route's held-wire fix was committed, so that the clean run would include it"
+e23,2535dca,iob_bank,"trial: bank ECO at 4 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.086,,0.015,,0,,"held trunk wires given to the ECO router as STRIPE boxes, read as drawn; steps routed in 3, 2, 2 and 1 attempts as in e22; sign-off routing, antenna, electrical, slack and clocks pass; clock report passes (skew 0.572 ns at ss, I/O registers within 0.125 ns of T, word_clk_out 0.203 and 0.059 ns after the fabric mean); flat setup +0.125 ns, hold +0.042 ns (shift ff)"
+r24,2535dca,both,make signoff from a clean clone at 2535dca (not finished when this row was written),,,,,,,
