@@ -197,7 +197,7 @@ the word open.
        and checks the word clock (run ``bench1``); the gating checks pass at
        ss, tt and ff in the group's sign-off, and the bank's setup and hold,
        which time the gate's enable, pass in both modes at ss, tt and ff in
-       its sign-off and flat (run ``r16``). Closed
+       its sign-off and flat (run ``r24``). Closed
    * - S5
      - ``word_clk_out`` has no defined phase against the registers that the
        fabric budgets count from, so ``fab_tx_data`` could be taken a cycle
@@ -206,22 +206,18 @@ the word open.
      - The specification places its edge at the port within 0.3 ns of the
        fabric port registers' mean arrival at ss and ff, and the flow aims
        it 0.2 ns after that mean at ss.
-     - The ``word_clk_out`` entry of the clock report: 0.198 ns after the
-       fabric port registers' mean at ss and 0.066 ns at ff, and the
-       shift-mode output hold passes in the bank's sign-off (+0.007 ns) and
-       flat (+0.023 ns at ff), run ``r16``. In run ``r21`` and trial
-       ``e21`` the edge came 0.301 ns after that mean at ss, 1 ps outside
-       the window. Trial ``e22`` takes the port's driver one level up the
-       tree and brings it to 0.203 ns at ss and 0.059 ns at ff, with the
-       shift-mode output hold at +0.016 ns; no whole run at that commit has
-       finished, so the row stays open
+     - The ``word_clk_out`` entry of the clock report: 0.286 ns after the
+       fabric port registers' mean at ss and 0.097 ns at ff, and shift-mode
+       hold, the port's output hold among it, passes in the bank's sign-off
+       (worst +0.053 ns at ff) and flat (worst +0.064 ns at ff), run
+       ``r24``. Closed
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.
      - medium
      - Case analysis moved to the select pins of the delay cells.
      - Setup and hold in both modes at ss and ff, with the tap registers'
-       paths timed: the group and the bank sign off in both modes at ss, tt
-       and ff, and flat timing passes in both modes at ss and ff (run
-       ``r16``: group +0.038 ns and +0.078 ns, bank +0.079 ns and +0.007 ns,
-       flat +0.094 ns and +0.023 ns). Closed
+       paths timed: the group signs off in both modes at ss, tt and ff, the
+       bank's setup and hold pass in its sign-off, and flat timing passes in
+       both modes at ss and ff (run ``r24``: group +0.054 ns and +0.084 ns,
+       bank +0.087 ns and +0.053 ns, flat +0.080 ns and +0.064 ns). Closed

@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `r21`, commit a3cc382): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
+The bank after routing (run `r24`, commit 2535dca): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -23,43 +23,31 @@ integration notes are `doc/integration.rst`.
 
 The design is **not signed off**, and release 1.0 has not been cut.
 
-The last `make signoff` from a clean clone is run `r21` at commit a3cc382,
-at 8 threads (`runs/closure_r21.rst`). The group gives SIGNOFF PASS (setup
-+0.120 ns at ss, hold +0.030 ns at ff, both modes at ss, tt and ff). The
-bank fails sign-off on two checks: 70 pins over the slew limit at ss, 68 of
-them on two nets between the tiers whose wire, not their `buf_16` drivers,
-sets the slew, and the clock slew of nine registers at tt (0.156 ns against
-0.15 ns) on a leaf that also drives an SRAM clock pin 230 um away. Its
-setup (+0.052 ns) and hold (+0.037 ns) pass, and so does flat timing in both
-modes at ss and ff (+0.083 ns and +0.058 ns). The clock report fails on the
-skew (0.821 ns at ss), on group 3's I/O registers (0.151 ns under T) and on
-`word_clk_out` (0.301 ns after the fabric port registers' mean, window
-0.3 ns). Every other own check passes.
+The last `make signoff` from a clean clone is run `r24` at commit 2535dca,
+at 8 threads (`runs/closure_r24.rst`). The group gives SIGNOFF PASS (setup
++0.054 ns at ss, hold +0.084 ns at ff, both modes at ss, tt and ff). Every
+own check passes, including flat timing in both modes at ss and ff
+(+0.080 ns and +0.064 ns) and the clock report (skew 0.582 ns at ss, the
+I/O registers within 0.081 ns of T, `word_clk_out` 0.286 ns after the
+fabric port registers' mean). The bank fails sign-off on two checks, while
+its setup (+0.087 ns) and hold (+0.053 ns), routing, antennas, DRC and LVS
+pass. Seven pins are over the slew limit at ss, worst 1.472 ns on a 3.0 mm
+net that a `clkbuf_16` repeater drives round group 1, and two registers of
+one north-tier leaf see 155 ps of clock slew at tt against 150 ps.
 
-The bank's ECO now repairs those items in its clock step (commits f984faa
-and 1864dbd): a buffer halfway along a net whose largest driver still
-misses slew, a driver of its own for a trunk buffer with a slow input, a
-lower clock-leaf slew target, the four groups moved together against the
-top's latest sink and then brought within 0.015 ns of each other, and
-`word_clk_out`'s driver taken one level up the tree when it comes to the
-top of its window. Trial `e22` ran that ECO on `r21`'s routed bank: the
-clock report passes (skew 0.577 ns, I/O registers within 0.124 ns of T,
-`word_clk_out` 0.203 ns after the fabric port registers' mean), flat timing
-passes, and sign-off's slew, clock and slack checks pass, but its routing
-check finds one met3 spacing violation between a rerouted net and a held
-trunk wire. These are trials on a scratch copy, not a whole build. A
-`make signoff` from a clean clone at d88ffa4 (run `r23`) had not finished
-when this was written. `signoff/pending` lists the clock report with its
-figures from `r21` and `e22`.
+The bank's ECO now splits that net in the centre channel, sizes `clkbuf`
+repeaters on signal nets, gives slow tree buffers a driver of their own and
+splits clock leaves from 0.22 ns at ss (commit 9ba2239). Run `r25`, a
+`make signoff` from a clean clone at that commit, had not finished when this
+was written. `signoff/pending` lists the two bank items with their figures
+from `r24`.
 
-Run `r16`, on a build that `r14` had started from a clean clone, gave
-SIGNOFF PASS at both levels with only the skew over its limit (0.704 ns).
+The group's floorplan now places the pad registers in order of instance
+name (commit d95642c), so runs from `r24` on should repeat the group's
+layout; this has not yet been shown by two finished runs at one commit.
 The hand-off folder, the deliverable reports in `runs/` and the integration
-notes come from `r16`, the best routed bank so far. `r21` did not repeat
-`r14`'s layout: the group's floorplan script places
-the pad registers in an order that changes from run to run
-(`runs/closure_r21.rst`, Repeatability), so two clean runs at one commit can
-give different layouts, and each run's figures stand for its own build.
+notes still come from run `r16`, which gave SIGNOFF PASS at both levels
+with only the skew over its limit (0.704 ns).
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -68,24 +56,24 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.120 ns at ss, hold +0.030 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r21` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.052 ns at ss, hold +0.037 ns at ff (estimate: group views and typical-only SRAM views); the bank's sign-off fails on slew, see below. Flat with the groups' netlists and SPEF: setup +0.083 ns at ss and hold +0.058 ns at ff in both modes | `r21` |
-| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 70 pins over 0.75 ns at ss (worst 1.241 ns) and nine register clock pins at 0.156 ns at tt (fail); no pin over in trials `e21` and `e22` | `r21`, `e22` |
-| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r21` |
-| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r21` |
-| Group utilization | 50% | 49.5% placed, 55.0% routed | `r21` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `r21` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.229 ns at ss; skew 0.821 ns at ss (fails) and 0.278 ns at ff; 0.577 ns and 0.217 ns in trial `e22` | `r21`, `e22` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.151 ns at ss (fails) and 0.063 ns at ff; 0.124 ns at ss in `e22` | `r21`, `e22` |
-| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.301 ns at ss (fails) and 0.102 ns at ff; 0.203 and 0.059 ns in trial `e22` | `r21`, `e22` |
-| Hold buffers | under 8% of cell area | group 1.16%; bank 2.61% (1,869 top and 4 x 247 group buffers) | `r21` |
-| Static IR drop | 1% group and 2% top | group 0.015% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r21` |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r21` |
-| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.417 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.143 ns (gate level, routed SDF) | `r21` |
-| Four-state reset | no control output unknown | none unknown after release (gate level) | `r21` |
-| SRAM read setup at ss | positive, an estimate | +7.020 ns on the routed bank, worst of the eight read ports | `r21` |
-| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r21` |
-| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r21` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.054 ns at ss, hold +0.084 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r24` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.087 ns at ss, hold +0.053 ns at ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.080 ns at ss and hold +0.064 ns at ff in both modes | `r24` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 7 pins over 0.75 ns at ss (worst 1.472 ns) and two register clock pins at 0.155 ns at tt (fail); group passes | `r24` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r24` |
+| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r24` |
+| Group utilization | 50% | 49.5% placed, 55.0% routed | `r24` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r24` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.171 ns at ss; skew 0.582 ns at ss and 0.214 ns at ff | `r24` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.081 ns at ss and 0.023 ns at ff | `r24` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.286 ns at ss and 0.097 ns at ff | `r24` |
+| Hold buffers | under 8% of cell area | group 1.10%; bank 2.57% (1,874 top and 4 x 249 group buffers) | `r24` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r24` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r24` |
+| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.420 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.133 ns (gate level, routed SDF) | `r24` |
+| Four-state reset | no control output unknown | none unknown after release (gate level) | `r24` |
+| SRAM read setup at ss | positive, an estimate | +7.795 ns on the routed bank, worst of the eight read ports | `r24` |
+| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r24` |
+| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r24` |
 
 The bank's sign-off figures rest on the groups' timing views and the SRAMs'
 typical-only view, so they are estimates; flat timing reads the groups'
