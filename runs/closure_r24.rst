@@ -148,16 +148,34 @@ Commit 9ba2239 changes only the bank's ECO clock step and its settings:
 Trial e24 and run r25
 ---------------------
 
-``e24`` runs that ECO on ``r24``'s route at four threads. Its first clock
+``e24`` ran that ECO on ``r24``'s route at four threads. Its first clock
 step split seven leaves at the new target, put ``eco1_clock_split1`` at
 (1731.4, 743.2) um in the centre channel, and gave leaves 0, 31 and 32 of
-quarter 2 drivers of their own.
+quarter 2 drivers of their own. Its 58 nets could not be routed around the
+held wires::
 
-``r25``, ``make signoff`` from a clean clone at 9ba2239, was started at
-12:07 and had not finished when this record was written.
+    eco_route: antenna round 1: 2 violations, 21 nets in the way to route afresh, ...
+    eco_route: antenna round 1: 2 violations, 84 nets in the way to route afresh, ...
+    eco_route: attempt 8 ends; 62 violations, 48 nets in the way ...
+    5_eco1_clock: the held nets in the router's way still grew after 8 attempts
+
+``r25``, ``make signoff`` from a clean clone at 9ba2239, gave SIGNOFF PASS at
+the group and stopped in the bank's ECO at the same step, with the same
+sequence of attempts. The bank therefore has no final database at 9ba2239,
+and its sign-off, flat timing and the clock report failed for want of it.
+
+The cause lies in the scratch route, not in the new cells alone: the
+antenna rounds of attempts 2 and 4 put diodes where they break spacing, and
+each attempt releases every net near a violation, so the list grows faster
+than the router settles it. ``r24``'s own first step, with 41 nets, needed
+three attempts along the same path. The next step is to bound the step's
+changes (the leaf splits at 0.22 ns are seven of its nets) or to route the
+antenna round's diodes without releasing their neighbours.
 
 Not checked
 -----------
 
 Whether the name order makes two clean runs give the same group has not
-been shown, since no two runs at one commit have finished since d95642c.
+been compared cell by cell; ``r24`` and ``r25`` both gave SIGNOFF PASS at
+the group, and the bank ECO's first step followed the same attempts on both
+routes.

@@ -84,5 +84,5 @@ r23,d88ffa4,both,make signoff from a clean clone at d88ffa4 (stopped by the sess
 r24-a,d95642c,both,make signoff from a clean clone (stopped in the group's placement stage),,,,,,,"stopped once the ECO route's held-wire fix was committed, so that the clean run would include it"
 e23,2535dca,iob_bank,"trial: bank ECO at 4 threads on r21's bank route, finish, clock report, flat timing and sign-off electrical, clocks, slack, routing, antenna",0.086,,0.015,,0,,"held trunk wires given to the ECO router as STRIPE boxes, read as drawn; steps routed in 3, 2, 2 and 1 attempts as in e22; sign-off routing, antenna, electrical, slack and clocks pass; clock report passes (skew 0.572 ns at ss, I/O registers within 0.125 ns of T, word_clk_out 0.203 and 0.059 ns after the fabric mean); flat setup +0.125 ns, hold +0.042 ns (shift ff)"
 r24,2535dca,both,make signoff from a clean clone,0.054,,0.053,0,0,228089,"group SIGNOFF PASS (setup +0.054 ns ss, hold +0.084 ns ff); bank SIGNOFF FAIL on electrical (7 slew pins at ss, worst _5194_/A 1.472 ns on net7887, 3.0 mm from a clkbuf_16 repeater; a clkbuf_1 repeater at 0.78 ns; two tree leaves' inputs at 0.752 ns) and clocks (155.25 ps at tt at two registers of clkbuf_leaf_7_word_north_quarter1_clk); bank setup +0.087 ns, hold +0.053 ns; routing, antenna, drc, lvs pass; flat PASS (+0.080, +0.064 ns); clock report PASS (skew 0.582 ns ss, I/O registers within 0.081 ns of T, word_clk_out 0.286 and 0.097 ns after the fabric mean); every own check passes"
-e24,9ba2239,iob_bank,trial: bank ECO at 4 threads on r24's bank route (running when this row was written),,,,,,,"seven leaves split at the 0.22 ns target, net7887 split in the centre channel at (1731.4, 743.2) um, three quarter-2 leaves given drivers of their own"
-r25,9ba2239,both,"make signoff from a clean clone, started at 12:07 (not finished when this row was written)",,,,,,,
+e24,9ba2239,iob_bank,trial: bank ECO at 4 threads on r24's bank route; stopped in the first clock step's route,,,,,,,"seven leaves split at the 0.22 ns target, net7887 split in the centre channel at (1731.4, 743.2) um, three quarter-2 leaves given drivers of their own; the scratch route's nets grew from 58 to 407 over 8 attempts (antenna diodes of rounds 2 and 4 left violations that released 21 and 84 more nets), and the ECO stopped"
+r25,9ba2239,both,make signoff from a clean clone; bank stopped in the ECO's first clock step,,,,,,,"group SIGNOFF PASS; the bank ECO's first clock step failed as in e24, with the same attempts (58 to 407 nets over 8 attempts), so the bank has no final database and its sign-off, flat timing and the clock report could not run"

@@ -35,12 +35,12 @@ pass. Seven pins are over the slew limit at ss, worst 1.472 ns on a 3.0 mm
 net that a `clkbuf_16` repeater drives round group 1, and two registers of
 one north-tier leaf see 155 ps of clock slew at tt against 150 ps.
 
-The bank's ECO now splits that net in the centre channel, sizes `clkbuf`
-repeaters on signal nets, gives slow tree buffers a driver of their own and
-splits clock leaves from 0.22 ns at ss (commit 9ba2239). Run `r25`, a
-`make signoff` from a clean clone at that commit, had not finished when this
-was written. `signoff/pending` lists the two bank items with their figures
-from `r24`.
+The bank's ECO was extended to repair those items (commit 9ba2239), but run
+`r25`, a `make signoff` from a clean clone at that commit, stopped in the
+bank's ECO: the scratch route of its first clock step did not settle within
+eight attempts, so the bank has no final database at that commit
+(`runs/closure_r24.rst`). The figures below are therefore `r24`'s, and
+`signoff/pending` lists the two bank items with their figures from `r24`.
 
 The group's floorplan now places the pad registers in order of instance
 name (commit d95642c), so runs from `r24` on should repeat the group's
