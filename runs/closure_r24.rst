@@ -168,7 +168,8 @@ The cause lies in the scratch route, not in the new cells alone: the
 antenna rounds of attempts 2 and 4 put diodes where they break spacing, and
 each attempt releases every net near a violation, so the list grows faster
 than the router settles it. ``r24``'s own first step, with 41 nets, needed
-three attempts along the same path. The next step is to bound the step's
+three attempts along the same path. Commit 9ba2239 has been reverted, so the flow builds as in ``r24``. The
+next step is to bound the step's
 changes (the leaf splits at 0.22 ns are seven of its nets) or to route the
 antenna round's diodes without releasing their neighbours.
 

@@ -39,7 +39,8 @@ The bank's ECO was extended to repair those items (commit 9ba2239), but run
 `r25`, a `make signoff` from a clean clone at that commit, stopped in the
 bank's ECO: the scratch route of its first clock step did not settle within
 eight attempts, so the bank has no final database at that commit
-(`runs/closure_r24.rst`). The figures below are therefore `r24`'s, and
+(`runs/closure_r24.rst`). That ECO change has been reverted, so the flow
+builds as in `r24` again. The figures below are `r24`'s, and
 `signoff/pending` lists the two bank items with their figures from `r24`.
 
 The group's floorplan now places the pad registers in order of instance
