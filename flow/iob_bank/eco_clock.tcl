@@ -13,7 +13,6 @@ utl::teeStringBegin
 report_check_types -max_slew -violators
 set violators [utl::teeStringEnd]
 set slow_pins [dict create]
-set small_clock_buffers [dict create]
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
     continue
@@ -27,22 +26,9 @@ foreach line [split $violators \n] {
     continue
   }
   set driver [get_cells -of_objects $driver_pin]
-  set master [get_property $driver ref_name]
-  if {[regexp {^sky130_fd_sc_hd__(clk)?buf_16$} $master]} {
+  if {[get_property $driver ref_name] eq "sky130_fd_sc_hd__buf_16"} {
     dict lappend slow_pins [get_full_name $driver] $pin
-  } elseif {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> drive]} {
-    dict set small_clock_buffers [get_full_name $driver] $drive
   }
-}
-
-# Clock buffers on signal nets
-# Placement's repair also uses clkbuf cells as repeaters, which the slow
-# step does not size, and in run r24 a clkbuf_1 left 0.78 ns at its load.
-# Such a driver becomes the smallest buf with twice its drive.
-dict for {driver_name drive} $small_clock_buffers {
-  set larger sky130_fd_sc_hd__buf_[expr {min(2 * $drive, 16)}]
-  replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$larger] 0]
-  puts "Slew: $driver_name sized from clkbuf_$drive to $larger"
 }
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -50,19 +36,16 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [$inst getBBox]
   }
 }
-proc macro_at {x y} {
+proc in_macro {x y} {
   global macro_boxes
   set x [ord::microns_to_dbu $x]
   set y [ord::microns_to_dbu $y]
   foreach box $macro_boxes {
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return $box
+      return 1
     }
   }
-  return ""
-}
-proc in_macro {x y} {
-  return [expr {[macro_at $x $y] ne ""}]
+  return 0
 }
 set split 0
 dict for {driver_name pins} $slow_pins {
@@ -80,15 +63,6 @@ dict for {driver_name pins} $slow_pins {
     set x [expr {$x0 + ($x1 > $x0 ? $step : -$step)}]
     set y [expr {$y0 + ($y1 > $y0 ? $half - $step : $step - $half)}]
   }
-  # A point inside a group or an SRAM moves sideways into the channel beside
-  # it. In run r24 a net from the north tier to a cell just south of group 1
-  # had its halfway point inside the group.
-  set box [macro_at $x $y]
-  if {$box ne ""} {
-    set west [expr {[um [$box xMin]] - 0.5 * $channel_width}]
-    set east [expr {[um [$box xMax]] + 0.5 * $channel_width}]
-    set x [expr {abs($x - $west) < abs($x - $east) ? $west : $east}]
-  }
   set name ${name_prefix}_split[incr split]
   insert_buffer -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] \
     -net [get_nets -of_objects $driver] -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
@@ -103,13 +77,11 @@ dict for {driver_name pins} $slow_pins {
 # eco_trunk_slew_ns gets a driver of its own beside its driver, on that
 # driver's input net, and the driver's net is routed again without it. The
 # buffer with the fastest input stays on the driver, which in r21 took the
-# west half's input to 0.735 ns. The tree builder's own buffers are taken
-# too, since in run r24 two leaves 430 um from their driver took their input
-# in 0.752 ns.
+# west half's input to 0.735 ns.
 set slow_trunks [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(word_(south|north)_\w+|trunk_(west|east)|repeater_\w+|split_\w+|branch_\d+|clkbuf_\w+)$} $name]
+  if {![regexp {^(word_(south|north)_\w+|trunk_(west|east)|repeater_\w+|split_\w+|branch_\d+)$} $name]
       || ![string match *clkbuf* [[$inst getMaster] getName]]} {
     continue
   }
