@@ -7,12 +7,12 @@
 # groups 2 and 3 ran down to the strip and 730 um west along it, with
 # 0.31 pF of wire: their drivers' outputs slewed in 0.32 ns and their 34 far
 # pins in 1.21 ns. Such a net gets a buffer for its slow pins halfway along
-# the path to them, a path that runs first along the side that keeps it out
-# of the macros.
+# its routed wire to the farthest of them.
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set violators [utl::teeStringEnd]
 set slow_pins [dict create]
+set small_clock_buffers [dict create]
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
     continue
@@ -26,10 +26,24 @@ foreach line [split $violators \n] {
     continue
   }
   set driver [get_cells -of_objects $driver_pin]
-  if {[get_property $driver ref_name] eq "sky130_fd_sc_hd__buf_16"} {
+  set master [get_property $driver ref_name]
+  if {[regexp {^sky130_fd_sc_hd__(clk)?buf_16$} $master]} {
     dict lappend slow_pins [get_full_name $driver] $pin
+  } elseif {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> drive]} {
+    dict set small_clock_buffers [get_full_name $driver] $drive
   }
 }
+
+# Clock buffers on signal nets
+# Placement's repair also uses clkbuf cells as repeaters, which the slow
+# step does not size, and in run r24 a clkbuf_1 left 0.78 ns at its load.
+# Such a driver becomes the buf with twice its drive.
+dict for {driver_name drive} $small_clock_buffers {
+  set larger sky130_fd_sc_hd__buf_[expr {min(2 * $drive, 16)}]
+  replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$larger] 0]
+  puts "Slew: $driver_name sized from clkbuf_$drive to $larger"
+}
+
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -47,27 +61,172 @@ proc in_macro {x y} {
   }
   return 0
 }
+
+# Node of a routed wire nearest a pin
+proc nearest {points pin} {
+  lassign [pin_centre $pin] x y
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  set best {}
+  foreach point $points {
+    lassign $point u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $point $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Points along a routed wire
+# The wire comes back from the splice as one path a segment, so the graph
+# joins the ends that meet, and an end that lands on another segment.
+# Returns the route from the driver to the farthest of the pins as a list
+# of points in um, or nothing where the net has no wire.
+proc routed_path {net driver pins} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set segments {}
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    set x [$point getX]
+    set y [$point getY]
+    while {[$paths getNextShape $shape]} {
+      set point [$shape cget -point]
+      lappend segments [list $x $y [$point getX] [$point getY]]
+      set x [$point getX]
+      set y [$point getY]
+    }
+  }
+
+  # Nodes and edges
+  set nodes [dict create]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    dict set nodes "$x0 $y0" {}
+    dict set nodes "$x1 $y1" {}
+  }
+  set points [dict keys $nodes]
+  set edges [dict create]
+  foreach point $points {
+    dict set edges $point {}
+  }
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    dict lappend edges "$x0 $y0" [list "$x1 $y1" $length]
+    dict lappend edges "$x1 $y1" [list "$x0 $y0" $length]
+  }
+  foreach point $points {
+    lassign $point x y
+    foreach other $points {
+      lassign $other u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$distance > 0 && $distance <= 1000} {
+        dict lappend edges $point [list $other $distance]
+      }
+    }
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1
+      set on_horizontal [expr {abs($y - $y0) <= 200 && $y0 == $y1 && $x > min($x0, $x1) && $x < max($x0, $x1)}]
+      set on_vertical [expr {abs($x - $x0) <= 200 && $x0 == $x1 && $y > min($y0, $y1) && $y < max($y0, $y1)}]
+      if {$on_horizontal || $on_vertical} {
+        foreach end [list "$x0 $y0" "$x1 $y1"] {
+          lassign $end u v
+          set distance [expr {abs($u - $x) + abs($v - $y)}]
+          dict lappend edges $point [list $end $distance]
+          dict lappend edges $end [list $point $distance]
+        }
+      }
+    }
+  }
+
+  # Shortest routes from the node nearest the driver
+  set start [nearest $points $driver]
+  set distance [dict create $start 0]
+  set previous [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open]} {
+    set here [lindex [lsort -real -index 1 [lmap point $open {list $point [dict get $distance $point]}]] 0 0]
+    set open [lsearch -all -inline -exact -not $open $here]
+    dict set done $here 1
+    foreach edge [dict get $edges $here] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $here] + $length}]
+      if {![dict exists $done $next] && (![dict exists $distance $next] || $through < [dict get $distance $next])} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $here
+      }
+    }
+  }
+  set far {}
+  foreach pin $pins {
+    set end [nearest $points $pin]
+    if {[dict exists $distance $end] && ($far eq "" || [dict get $distance $end] > [dict get $distance $far])} {
+      set far $end
+    }
+  }
+  if {$far eq ""} {
+    return {}
+  }
+  set route [list $far]
+  while {[dict exists $previous [lindex $route 0]]} {
+    set route [linsert $route 0 [dict get $previous [lindex $route 0]]]
+  }
+  return [lmap point $route {lmap value $point {um $value}}]
+}
+
+# The point nearest the middle of a route that lies outside the macros,
+# taken every 5 um along it
+proc route_middle {route} {
+  set length 0.0
+  foreach point [lrange $route 1 end] previous [lrange $route 0 end-1] {
+    set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+  }
+  set best {}
+  set walked 0.0
+  foreach point [lrange $route 1 end] previous [lrange $route 0 end-1] {
+    lassign $previous x0 y0
+    lassign $point x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set along 0.0} {$along < $span} {set along [expr {$along + 5.0}]} {
+      set x [expr {$x0 + ($x1 - $x0) * $along / $span}]
+      set y [expr {$y0 + ($y1 - $y0) * $along / $span}]
+      set miss [expr {abs($walked + $along - $length / 2)}]
+      if {![in_macro $x $y] && ($best eq "" || $miss < [lindex $best 2])} {
+        set best [list $x $y $miss]
+      }
+    }
+    set walked [expr {$walked + $span}]
+  }
+  return [list [lrange $best 0 1] $length]
+}
+
 set split 0
 dict for {driver_name pins} $slow_pins {
   set driver [get_pins -of_objects [get_cells $driver_name] -filter "direction == output"]
-  lassign [pin_centre $driver] x0 y0
-  set x1 [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 0}]] / [llength $pins]}]
-  set y1 [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 1}]] / [llength $pins]}]
-  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
-  if {![in_macro $x0 $y1]} {
-    set step [expr {min($half, abs($y1 - $y0))}]
-    set y [expr {$y0 + ($y1 > $y0 ? $step : -$step)}]
-    set x [expr {$x0 + ($x1 > $x0 ? $half - $step : $step - $half)}]
-  } else {
-    set step [expr {min($half, abs($x1 - $x0))}]
-    set x [expr {$x0 + ($x1 > $x0 ? $step : -$step)}]
-    set y [expr {$y0 + ($y1 > $y0 ? $half - $step : $step - $half)}]
+  set route [routed_path [sta::sta_to_db_net [get_nets -of_objects $driver]] $driver $pins]
+  if {[llength $route] < 2} {
+    puts "Slew: $driver_name is the largest buffer, but its net has no routed path to its slow pins, left as it is"
+    continue
   }
+  lassign [route_middle $route] middle length
+  lassign $middle x y
   set name ${name_prefix}_split[incr split]
   insert_buffer -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] \
     -net [get_nets -of_objects $driver] -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  puts [format "Slew: %s is the largest buffer; its %d pins over the limit go to %s at (%.1f, %.1f) um" \
-    $driver_name [llength $pins] $name $x $y]
+  puts [format "Slew: %s is the largest buffer; its %d pins over the limit, %.0f um of route away, go to %s at (%.1f, %.1f) um" \
+    $driver_name [llength $pins] $length $name $x $y]
 }
 
 # Trunk inputs over the slew target
@@ -78,10 +237,14 @@ dict for {driver_name pins} $slow_pins {
 # driver's input net, and the driver's net is routed again without it. The
 # buffer with the fastest input stays on the driver, which in r21 took the
 # west half's input to 0.735 ns.
+# The tree builder's leaves are taken too, and the slow leaves of one driver
+# share one new driver. In run r24 three leaves in the corridor west of
+# SRAM 2, about 600 um of wire from their driver above the SRAM, took their
+# input in 0.752 ns at ss.
 set slow_trunks [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(word_(south|north)_\w+|trunk_(west|east)|repeater_\w+|split_\w+|branch_\d+)$} $name]
+  if {![regexp {^(word_(south|north)_\w+|trunk_(west|east)|repeater_\w+|split_\w+|branch_\d+|clkbuf_leaf_\w+)$} $name]
       || ![string match *clkbuf* [[$inst getMaster] getName]]} {
     continue
   }
@@ -105,19 +268,25 @@ foreach {driver_name slow} $slow_trunks {
   if {[llength $slow] == $others} {
     set slow [lrange $slow 1 end]
   }
-  foreach entry $slow {
-    lassign $entry name slew
-    set pin [get_pins $name/A]
-    set old_net [get_nets -of_objects $pin]
+  set leaves [lsearch -all -inline -regexp -index 0 $slow {^clkbuf_leaf_}]
+  set shares [lmap entry [lsearch -all -inline -not -regexp -index 0 $slow {^clkbuf_leaf_}] {list $entry}]
+  if {[llength $leaves]} {
+    lappend shares $leaves
+  }
+  foreach share $shares {
+    set names [lmap entry $share {lindex $entry 0}]
+    set pins [lmap name $names {get_pins $name/A}]
+    set old_net [get_nets -of_objects [lindex $pins 0]]
     set feed [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
-    set twin ${name_prefix}_${name}_driver
-    add_buffer [get_property $driver ref_name] $twin [box_centre [[sta::sta_to_db_inst $driver] getBBox]] [list $pin]
+    set twin ${name_prefix}_[lindex $names 0]_driver
+    add_buffer [get_property $driver ref_name] $twin [box_centre [[sta::sta_to_db_inst $driver] getBBox]] $pins
     set twin_input [[$block findInst $twin] findITerm A]
     $twin_input disconnect
     $twin_input connect $feed
     lappend ::reroute_nets [get_full_name $old_net]
     incr twins
-    puts [format "Trunk: %s took its input in %.3f ns, now driven by %s beside %s" $name $slew $twin $driver_name]
+    puts [format "Trunk: %s took their input in %s ns, now driven by %s beside %s" [join $names ", "] \
+      [join [lmap entry $share {format %.3f [lindex $entry 1]}] ", "] $twin $driver_name]
   }
 }
 

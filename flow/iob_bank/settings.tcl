@@ -159,8 +159,10 @@ set eco_balance_roots 0
 # sign-off, at 0.31 ns and under (run b13).
 # In run r21 a leaf whose registers read 0.25 ns here and whose SRAM clock
 # pin 230 um away read 0.337 ns, under the 0.35 ns used until then, failed
-# sign-off at tt (0.156 ns), so the target is 0.3 ns.
-set eco_clock_slew_ns 0.3
+# sign-off at tt (0.156 ns), so the target was 0.3 ns. In run r24 a leaf
+# whose registers read 0.240 ns here failed at tt with 0.155 ns, so the
+# target is 0.22 ns, which that ratio puts at 0.142 ns at tt.
+set eco_clock_slew_ns 0.22
 set eco_leaf_reach_um 100
 # word_clk_out is aimed this far after the later of the fabric port
 # registers' mean and the mean of every edge register, and kept inside the
