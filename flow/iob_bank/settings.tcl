@@ -147,6 +147,12 @@ set eco_clock_window_ns 0.5
 # wires of the ruled trunk nets and of every other net, in a scratch session
 # of its own.
 set eco_hold_wires 1
+# The scratch route's diodes are placed among held wires that the router
+# cannot move, so each antenna round repairs 10% under the rule, not 30%. In
+# trial e26 the first slow step's round placed 24 diodes for five pins at
+# 30% and left a violation in each of four attempts, while at 10% it placed
+# four and routed clean. Sign-off's antenna check has no margin.
+set eco_antenna_margin 10
 # A buffer ahead of a tier's root reroutes the trunk nets on their wide
 # rule. With every net held, the nets in their way had to be routed afresh
 # again and again (20 to 156 nets in three attempts, run b13), so only

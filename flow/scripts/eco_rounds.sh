@@ -46,7 +46,7 @@ route_attempt() {
     fi
   done
   echo "${stage}: the held nets in the router's way still grew after $attempt attempts"
-  exit 1
+  return 1
 }
 
 # One ECO step: its corner, and whether it changed anything
@@ -68,8 +68,15 @@ eco_step() {
   fi
 
   # Route around the held wires, where the level holds them
+  # A step whose nets cannot be routed is dropped, and its kind is not tried
+  # again, so the rounds go on from the database before it. In run r25 the
+  # first clock step stopped the whole ECO, and the bank had no database.
   if [ -f "$level_dir/$stage.held.def" ]; then
-    route_attempt $stage
+    if ! route_attempt $stage; then
+      echo "$stage: dropped; the ECO goes on from $source_stage without $step steps"
+      dropped="$dropped $step"
+      return 1
+    fi
     run "${stage}_splice" python3 flow/scripts/eco_splice.py "$level_dir/$stage.held.def" \
       "$level_dir/$stage.routed.def" "$level_dir/$stage.held_nets" "$level_dir/$stage.def"
     run "${stage}_load" STAGE=$stage "${OPENROAD:-openroad}" -no_init -exit flow/scripts/eco_load.tcl
@@ -82,10 +89,14 @@ if [ "${ECO_CLOCK:-0}" = 1 ]; then
   steps="clock $steps"
 fi
 source_stage=5_route
+dropped=""
 
 for round in 1 2 3; do
   changed=0
   for step in $steps; do
+    case " $dropped " in
+      *" $step "*) continue ;;
+    esac
     stage=5_eco${round}_$step
     if eco_step $step $stage; then
       changed=1

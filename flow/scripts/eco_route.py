@@ -244,6 +244,7 @@ route_clean("ECO nets")
 # leaves them unrouted, so each such net whose connections are unchanged
 # gets its wires back from a copy taken before the repair.
 tcl("suppress_message ODB 62")
+tcl("if {![info exists eco_antenna_margin]} { set eco_antenna_margin 30 }")
 for antenna_round in range(1, 4):
     if int(tcl("check_antennas")) == 0:
         break
@@ -254,7 +255,7 @@ for antenna_round in range(1, 4):
             copy = odb.dbWire_create(block)
             copy.append(net.getWire())
             copies[name] = (copy, len(net.getITerms()) + len(net.getBTerms()))
-    tcl("repair_antennas $diode_cell -ratio_margin 30 -allow_congestion")
+    tcl("repair_antennas $diode_cell -ratio_margin $eco_antenna_margin -allow_congestion")
     restored = 0
     for name, (copy, pins) in copies.items():
         net = block.findNet(name)
