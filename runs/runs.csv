@@ -86,3 +86,9 @@ e23,2535dca,iob_bank,"trial: bank ECO at 4 threads on r21's bank route, finish, 
 r24,2535dca,both,make signoff from a clean clone,0.054,,0.053,0,0,228089,"group SIGNOFF PASS (setup +0.054 ns ss, hold +0.084 ns ff); bank SIGNOFF FAIL on electrical (7 slew pins at ss, worst _5194_/A 1.472 ns on net7887, 3.0 mm from a clkbuf_16 repeater; a clkbuf_1 repeater at 0.78 ns; two tree leaves' inputs at 0.752 ns) and clocks (155.25 ps at tt at two registers of clkbuf_leaf_7_word_north_quarter1_clk); bank setup +0.087 ns, hold +0.053 ns; routing, antenna, drc, lvs pass; flat PASS (+0.080, +0.064 ns); clock report PASS (skew 0.582 ns ss, I/O registers within 0.081 ns of T, word_clk_out 0.286 and 0.097 ns after the fabric mean); every own check passes"
 e24,9ba2239,iob_bank,trial: bank ECO at 4 threads on r24's bank route; stopped in the first clock step's route,,,,,,,"seven leaves split at the 0.22 ns target, net7887 split in the centre channel at (1731.4, 743.2) um, three quarter-2 leaves given drivers of their own; the scratch route's nets grew from 58 to 407 over 8 attempts (antenna diodes of rounds 2 and 4 left violations that released 21 and 84 more nets), and the ECO stopped"
 r25,9ba2239,both,make signoff from a clean clone; bank stopped in the ECO's first clock step,,,,,,,"group SIGNOFF PASS; the bank ECO's first clock step failed as in e24, with the same attempts (58 to 407 nets over 8 attempts), so the bank has no final database and its sign-off, flat timing and the clock report could not run"
+e26,0e31f0d,iob_bank,trial: bank ECO at 8 threads on r24's bank route; stopped by hand in the first slow step's route,,,,,,,"first clock step: seven leaves split at 0.22 ns, net7887's buf_8 put halfway along its 2,996 um route at (936.3, 345.2) um, leaves 31, 32 and 0 of quarter 2 on one new driver; routed in 3 attempts, _5194_/A at 0.47 ns at ss after it (1.38 ns before); the first slow step's nets grew from 12 to 49, 72, 104 and 194 over five attempts, each antenna round at a 30% margin placing 24 to 59 diodes and leaving 1 to 3 violations"
+e26-a,0e31f0d,iob_bank,"scratch-route test of e26's first slow step, attempt 2 inputs (49 nets), 4 threads",,,,,,,"antenna margin 30%: 24 diodes, 1 violation, the same 23 nets released as in e26 at 8 threads; 30% with -diode_only: the same; 10%: 4 diodes, 0 violations and no antenna violation left"
+r26,0e31f0d,both,make signoff from a clean clone (stopped in the bank's tree stage),,,,,,,"stopped once e26 showed that its bank ECO would not converge, so that the clean run would include the antenna margin of 650b403"
+r27-a,650b403,both,make signoff from a clean clone (stopped in the group's placement stage),,,,,,,"stopped to empty the pending list first, since a row with nothing failing under it fails sign-off"
+e27,650b403,iob_bank,trial: bank ECO at 4 threads on r24's bank route; lost with the machine in round 3's slow step,,,,,,,"first clock step routed in 2 attempts; round 1 slow step converged in 4 attempts (8, 37, 55, 84 nets); round 2 clock step 2 attempts (setup +0.021 ns before its slow step), round 2 slow step 2 attempts with no slew pin left after repair; round 3 clock and fast steps changed nothing; the machine was shut down while round 3's slow step (4 nets) was routing, so no sign-off ran on it"
+r27,92caadd,both,make signoff from a clean clone; lost with the machine in the bank's route stage,,,,,,,"group stages finished; the machine was shut down during the bank's detailed route, so no figures were recorded"
