@@ -36,12 +36,18 @@ net that a `clkbuf_16` repeater drives round group 1, and two registers of
 one north-tier leaf see 155 ps of clock slew at tt against 150 ps.
 
 The bank's ECO was extended to repair those items (commit 9ba2239), but run
-`r25`, a `make signoff` from a clean clone at that commit, stopped in the
-bank's ECO: the scratch route of its first clock step did not settle within
-eight attempts, so the bank has no final database at that commit
-(`runs/closure_r24.rst`). That ECO change has been reverted, so the flow
-builds as in `r24` again. The figures below are `r24`'s, and
-`signoff/pending` lists the two bank items with their figures from `r24`.
+`r25` stopped in the bank's ECO: the scratch route of its first clock step
+did not settle within eight attempts (`runs/closure_r24.rst`), and the
+change was reverted. Commits 0e31f0d and 650b403 take the repair up again
+in another form. A slow pin of a `clkbuf_16` or `buf_16` repeater gets a
+buffer halfway along the net's routed wire, the antenna rounds of the
+scratch route repair to 10% under the rule instead of 30%, and a step that
+cannot be routed in eight attempts is dropped so that the bank always gets
+a final database. Trial `e27` ran this ECO on `r24`'s route through the
+clock and fast steps of all three rounds without a dropped step, but its
+sign-off did not run. `signoff/pending` is empty, because a row with
+nothing failing under it fails sign-off, and the next clean run decides
+whether the two bank items come back to it. The figures below are `r24`'s.
 
 The group's floorplan now places the pad registers in order of instance
 name (commit d95642c), so runs from `r24` on should repeat the group's
