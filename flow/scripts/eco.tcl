@@ -219,9 +219,17 @@ if {$step eq "clock"} {
   # leaf on the leaf's own input net instead hung the wire on the route
   # stage's clkbuf_2 pad ahead of the leaf, whose slew rose to 0.98 ns
   # (run b13).
+  # SRAM clock pins are left out. In run r28 three leaves were split for
+  # one SRAM pin each: the new buffer beside the leaf drove the same long
+  # wire, the pins kept 0.24 to 0.30 ns of slew, and the extra stage made
+  # SRAM 2's clk0 the bank's latest sink (5.186 ns at ss, skew 0.740 ns).
+  # The register clock slew limit does not apply to them.
   if {[info exists eco_clock_slew_ns]} {
     set slow_leaves [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew <= $eco_clock_slew_ns} {
         continue
@@ -229,31 +237,93 @@ if {$step eq "clock"} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       set cell [get_cells -of_objects $driver]
       if {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]] && [string match clkbuf_* [get_full_name $cell]]} {
-        dict set slow_leaves [get_full_name $cell] $slew
+        dict lappend slow_leaves [get_full_name $cell] $pin
       } else {
         puts [format "Clock slew %.3f ns at %s, driven by %s, which is no leaf of the tree builder" \
           $slew [get_full_name $pin] [get_full_name $cell]]
       }
     }
+
     set split 0
-    dict for {leaf slew} $slow_leaves {
-      set place [box_centre [[$block findInst $leaf] getBBox]]
-      lassign $place leaf_x leaf_y
+    dict for {leaf slow_pins} $slow_leaves {
+      set leaf_net [get_nets -of_objects [get_pins $leaf/X]]
+      set registers {}
+      set branches {}
+      foreach pin [driven_pins $leaf_net] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin is_register_clock]} {
+          if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            lappend registers $pin
+          }
+        } elseif {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]]} {
+          lappend branches $cell
+        }
+      }
+
+      # Registers on a branch net
+      # The tree builder can hang a register on the net that feeds its
+      # leaves. In run r28 core_rdata[9] sat on such a net with seven
+      # leaves spread over 400 x 380 um. Splitting that net put a stage
+      # ahead of seven leaves, and the register still read 0.29 ns. A slow
+      # register on a branch net moves to the output of the nearest leaf on
+      # that net instead, one stage later like the registers around it.
+      if {[llength $branches]} {
+        foreach pin $slow_pins {
+          lassign [pin_centre $pin] x y
+          set nearest {}
+          foreach branch $branches {
+            lassign [box_centre [[sta::sta_to_db_inst $branch] getBBox]] branch_x branch_y
+            set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+              set nearest [list $branch $distance]
+            }
+          }
+          set target [get_nets -of_objects [get_pins [get_full_name [lindex $nearest 0]]/X]]
+          set iterm [sta::sta_to_db_pin $pin]
+          $iterm disconnect
+          $iterm connect [sta::sta_to_db_net $target]
+          lappend ::reroute_nets [get_full_name $leaf_net] [get_full_name $target]
+          puts [format "Clock branch %s: %s moved to leaf %s, %.0f um away" \
+            $leaf [get_full_name $pin] [get_full_name [lindex $nearest 0]] [lindex $nearest 1]]
+        }
+        continue
+      }
+
+      # Far registers of a leaf
+      # The new buffer goes to the far register nearest the far registers'
+      # centroid, so that it drives short wires. Beside the leaf, in run
+      # r28, it left 0.298 ns at its far sinks.
+      lassign [box_centre [[$block findInst $leaf] getBBox]] leaf_x leaf_y
       set far {}
-      foreach pin [driven_pins [get_nets -of_objects [get_pins $leaf/X]]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $registers {
         lassign [pin_centre $pin] x y
         if {abs($x - $leaf_x) + abs($y - $leaf_y) > $eco_leaf_reach_um} {
           lappend far $pin
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
         }
       }
       if {![llength $far]} {
-        puts [format "Clock leaf %s: slew %.3f ns with no sink beyond %.0f um, left as it is" $leaf $slew $eco_leaf_reach_um]
+        puts [format "Clock leaf %s: %d registers over %.2f ns with no register beyond %.0f um, left as it is" \
+          $leaf [llength $slow_pins] $eco_clock_slew_ns $eco_leaf_reach_um]
         continue
       }
+      set centre_x [expr {$sum_x / [llength $far]}]
+      set centre_y [expr {$sum_y / [llength $far]}]
+      set site {}
+      foreach pin $far {
+        lassign [pin_centre $pin] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$site eq "" || $distance < [lindex $site 2]} {
+          set site [list $x $y $distance]
+        }
+      }
       set name ${name_prefix}_far[incr split]
-      add_buffer [get_property [get_cells $leaf] ref_name] $name $place $far
-      puts [format "Clock leaf %s: slew %.3f ns, %d sinks beyond %.0f um moved to %s" \
-        $leaf $slew [llength $far] $eco_leaf_reach_um $name]
+      add_buffer [get_property [get_cells $leaf] ref_name] $name [lrange $site 0 1] $far
+      puts [format "Clock leaf %s: %d registers beyond %.0f um moved to %s at (%.1f, %.1f) um" \
+        $leaf [llength $far] $eco_leaf_reach_um $name [lindex $site 0] [lindex $site 1]]
     }
   }
 
@@ -315,6 +385,32 @@ if {$step eq "clock"} {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
       }
     }
+    # Logic cells over the limit at their own output
+    # A logic cell with no larger size is slow at its output when its
+    # inputs are slow. In run r28 the a222oi_1 _5308_ read 0.83 ns at its
+    # output with 45 um of wire, its inputs at 0.49 to 0.63 ns from
+    # placement's repeaters; a buffer after it still read 0.77 ns (trial
+    # e28). The buffers that drive its inputs over 0.4 ns are sized up.
+    foreach cell [dict keys $drivers] {
+      if {[regexp {__buf_\d+$} [get_property [get_cells $cell] ref_name]]} {
+        continue
+      }
+      foreach input [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+        if {[get_nets -quiet -of_objects $input] eq ""} {
+          continue
+        }
+        set slew [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall])}]
+        if {$slew <= 0.4} {
+          continue
+        }
+        foreach feeder [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+          set feeder_cell [get_full_name [get_cells -of_objects $feeder]]
+          puts [format "ECO at %s: %s input %s at %.3f ns, driven by %s" $corner $cell [get_full_name $input] $slew $feeder_cell]
+          dict set drivers $feeder_cell 1
+        }
+      }
+    }
+
     foreach cell [dict keys $drivers] {
       set master [get_property [get_cells $cell] ref_name]
       if {![regexp {^(.*__buf_)(\d+)$} $master -> stem drive]} {
