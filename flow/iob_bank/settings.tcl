@@ -7,6 +7,13 @@ set rtl_list flow/iob_bank/rtl.f
 set design_json design.json
 set black_boxes {iob_group}
 
+# The a222oi has only a _1 size, and its pull-up is three p-devices in
+# series. In run r28 one in the APB read path read 0.83 ns at its own
+# output at ss with 45 um of wire, and neither a buffer after it (0.92 ns,
+# trial e28) nor larger drivers at its inputs (0.82 ns, trial e29) brought
+# it under the 0.75 ns limit, so the bank is mapped without it.
+lappend dont_use sky130_fd_sc_hd__a222oi_1
+
 # Floorplan
 set floorplan_tcl flow/iob_bank/floorplan.tcl
 set group_lef $::env(BUILD_DIR)/iob_group/views/iob_group.lef
