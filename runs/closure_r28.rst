@@ -166,3 +166,74 @@ Commit 9ab2c22 keeps the SRAM exclusion of ``e28`` and changes the rest:
        sized up (``place8274`` and ``place8260`` to ``buf_8``,
        ``place8263`` to ``buf_4``); the buffer after the cell is dropped
 
+Trial e29
+---------
+
+``e29`` ran the ECO of 9ab2c22 on ``r28``'s route at eight threads. The
+register on the branch net moved and the far split of the north-tier leaf
+kept its registers under the target::
+
+    Clock branch clkbuf_2_2__f_word_south_quarter1_clk: core_rdata[9]$_DFFE_PP_/CLK moved to leaf clkbuf_leaf_30_word_south_quarter1_clk, 127 um away
+    Clock leaf clkbuf_4_15_0_word_south_quarter3_clk: 9 registers over 0.22 ns with no register beyond 100 um, left as it is
+
+Two misses remain::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst _5308_/Y 0.8209 ns (at most 0.75), wire9858/A 0.8209 ns (at most 0.75)
+    fail slew/func/tt_025C_1v80: 180.97 ps (at most 150), ram_addr[29]$_DFFE_PN0P_/CLK; 9 of 3213 pins over
+
+Larger drivers at ``_5308_``'s inputs took its output from 0.83 to 0.82 ns
+only, so the cell itself is too weak for the limit. Its pull-up is three
+p-devices in series, and the a222oi has no larger size. The bank is now
+mapped without ``a222oi_1`` (commit e1d4434, in its synthesis settings),
+which rebuilds the bank from synthesis and has not yet been
+through a run.
+
+The nine registers of ``clkbuf_4_15_0_word_south_quarter3_clk`` sit within
+50 um of the leaf, but the same net runs to SRAM 3's clock pin and to a
+dummy load of the tree builder (``clkload116``, an ``inv_12``) 90 um away,
+and a ``clkbuf_2`` pad from the tree stage feeds the leaf. In ``r28`` the
+split moved both loads behind a buffer and the registers passed; with SRAM
+pins left out, nothing moves. This leaf needs the SRAM pin and the dummy
+load on a driver of their own that adds no stage, and that is not written
+yet.
+
+The clock report passes with 0.651 ns of skew at ss, flat timing passes
+(+0.041 ns of setup at ss, +0.022 ns of hold at ff), and the bank's own
+setup and hold are +0.061 and +0.026 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank, at ss unless stated (ns)
+     - ``r28``
+     - ``e28``
+     - ``e29``
+   * - setup, hold at ff (sign-off)
+     - +0.064, +0.023
+     - +0.064, +0.024
+     - +0.061, +0.026
+   * - flat setup, hold at ff
+     - +0.044, +0.022
+     - +0.042, +0.024
+     - +0.041, +0.022
+   * - skew at ss, ff
+     - 0.740, 0.273
+     - 0.657, 0.230
+     - 0.651, 0.227
+   * - slew pins over 0.75 ns, worst
+     - 2, 0.830
+     - 2, 0.923
+     - 2, 0.821
+   * - register clock slew at tt, pins over
+     - 0.195, 1
+     - 0.187, 10
+     - 0.181, 9
+
+Not checked
+-----------
+
+Both trials reused ``r28``'s group and the bank's route up to the ECO, so
+they do not show how the changes fare on another route. The message that
+names the buffer after a logic cell was corrected after ``e28`` ran, and
+that buffer was then dropped. Where ``r24`` and ``r28`` part in the
+group's flow has not been looked for.

@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `r24`, commit 2535dca): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
+The bank after routing (run `r28`, commit 5ab86aa): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -23,38 +23,33 @@ integration notes are `doc/integration.rst`.
 
 The design is **not signed off**, and release 1.0 has not been cut.
 
-The last `make signoff` from a clean clone is run `r24` at commit 2535dca,
-at 8 threads (`runs/closure_r24.rst`). The group gives SIGNOFF PASS (setup
-+0.054 ns at ss, hold +0.084 ns at ff, both modes at ss, tt and ff). Every
-own check passes, including flat timing in both modes at ss and ff
-(+0.080 ns and +0.064 ns) and the clock report (skew 0.582 ns at ss, the
-I/O registers within 0.081 ns of T, `word_clk_out` 0.286 ns after the
-fabric port registers' mean). The bank fails sign-off on two checks, while
-its setup (+0.087 ns) and hold (+0.053 ns), routing, antennas, DRC and LVS
-pass. Seven pins are over the slew limit at ss, worst 1.472 ns on a 3.0 mm
-net that a `clkbuf_16` repeater drives round group 1, and two registers of
-one north-tier leaf see 155 ps of clock slew at tt against 150 ps.
+The last `make signoff` from a clean clone is run `r28` at commit 5ab86aa,
+at 8 threads (`runs/closure_r28.rst`). The group gives SIGNOFF PASS (setup
++0.024 ns at ss, hold +0.067 ns at ff, both modes at ss, tt and ff), and
+flat timing passes in both modes at ss and ff (+0.044 ns and +0.022 ns).
+The bank fails sign-off on two checks, while its setup (+0.064 ns) and
+hold (+0.023 ns), routing, antennas, DRC and LVS pass. Two pins are over
+the slew limit at ss (0.83 ns at the output of an `a222oi_1` whose inputs
+are slow), and one register that the tree builder hung on a branch net
+sees 195 ps of clock slew at tt against 150 ps. The clock report fails on
+skew (0.740 ns at ss against 0.7 ns), because the ECO's leaf splits put
+SRAM clock pins behind an extra buffer. Every other own check passes.
+`signoff/pending` lists the three misses with their figures.
 
-The bank's ECO was extended to repair those items (commit 9ba2239), but run
-`r25` stopped in the bank's ECO: the scratch route of its first clock step
-did not settle within eight attempts (`runs/closure_r24.rst`), and the
-change was reverted. Commits 0e31f0d and 650b403 take the repair up again
-in another form. A slow pin of a `clkbuf_16` or `buf_16` repeater gets a
-buffer halfway along the net's routed wire, the antenna rounds of the
-scratch route repair to 10% under the rule instead of 30%, and a step that
-cannot be routed in eight attempts is dropped so that the bank always gets
-a final database. Trial `e27` ran this ECO on `r24`'s route through the
-clock and fast steps of all three rounds without a dropped step, but its
-sign-off did not run. `signoff/pending` is empty, because a row with
-nothing failing under it fails sign-off, and the next clean run decides
-whether the two bank items come back to it. The figures below are `r24`'s.
+Commit 9ab2c22 changes the bank's ECO for these causes, and commit e1d4434
+maps the bank without the `a222oi_1`. On `r28`'s route the ECO of 9ab2c22
+brings the skew to 0.651 ns and moves the slow register to a leaf (trial
+`e29`), but nine registers of one south-tier leaf, whose net also runs to
+an SRAM clock pin, still read 181 ps at tt. Neither commit has been through
+a whole run yet.
 
-The group's floorplan now places the pad registers in order of instance
-name (commit d95642c), so runs from `r24` on should repeat the group's
-layout; this has not yet been shown by two finished runs at one commit.
-The hand-off folder, the deliverable reports in `runs/` and the integration
-notes still come from run `r16`, which gave SIGNOFF PASS at both levels
-with only the skew over its limit (0.704 ns).
+The group's setup margin at ss was +0.054 ns in `r24` and is +0.024 ns in
+`r28`, below the +0.03 ns aimed at. The commits between the two runs
+leave the group's settings and steps as they were, so the group's layout
+does not yet repeat from run to run, and where the two runs part has not
+been found. The hand-off folder, the deliverable reports in
+`runs/` and the integration notes still come from run `r16`, which gave
+SIGNOFF PASS at both levels with only the skew over its limit (0.704 ns).
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -63,24 +58,24 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.054 ns at ss, hold +0.084 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r24` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.087 ns at ss, hold +0.053 ns at ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.080 ns at ss and hold +0.064 ns at ff in both modes | `r24` |
-| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 7 pins over 0.75 ns at ss (worst 1.472 ns) and two register clock pins at 0.155 ns at tt (fail); group passes | `r24` |
-| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r24` |
-| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r24` |
-| Group utilization | 50% | 49.5% placed, 55.0% routed | `r24` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `r24` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.171 ns at ss; skew 0.582 ns at ss and 0.214 ns at ff | `r24` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.081 ns at ss and 0.023 ns at ff | `r24` |
-| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.286 ns at ss and 0.097 ns at ff | `r24` |
-| Hold buffers | under 8% of cell area | group 1.10%; bank 2.57% (1,874 top and 4 x 249 group buffers) | `r24` |
-| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r24` |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r24` |
-| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.420 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.133 ns (gate level, routed SDF) | `r24` |
-| Four-state reset | no control output unknown | none unknown after release (gate level) | `r24` |
-| SRAM read setup at ss | positive, an estimate | +7.795 ns on the routed bank, worst of the eight read ports | `r24` |
-| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r24` |
-| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r24` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.024 ns at ss, hold +0.067 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r28` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.064 ns at ss, hold +0.023 ns at ff (estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.044 ns at ss and hold +0.022 ns at ff in both modes | `r28` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | bank: 2 pins over 0.75 ns at ss (worst 0.83 ns) and one register clock pin at 0.195 ns at tt (fail); group passes | `r28` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r28` |
+| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r28` |
+| Group utilization | 50% | 49.5% placed, 55.0% routed | `r28` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r28` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.186 ns at ss; skew 0.740 ns at ss (fail) and 0.273 ns at ff | `r28` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.112 ns at ss and 0.045 ns at ff | `r28` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.220 ns at ss and 0.077 ns at ff | `r28` |
+| Hold buffers | under 8% of cell area | group 1.10%; bank 2.56% (1,867 top and 4 x 249 group buffers) | `r28` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r28` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r28` |
+| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.402 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.156 ns (gate level, routed SDF) | `r28` |
+| Four-state reset | no control output unknown | none unknown after release (gate level) | `r28` |
+| SRAM read setup at ss | positive, an estimate | +7.567 ns on the routed bank, worst of the eight read ports | `r28` |
+| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r28` |
+| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r28` |
 
 The bank's sign-off figures rest on the groups' timing views and the SRAMs'
 typical-only view, so they are estimates; flat timing reads the groups'
