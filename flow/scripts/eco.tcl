@@ -249,14 +249,17 @@ if {$step eq "clock"} {
       set leaf_net [get_nets -of_objects [get_pins $leaf/X]]
       set registers {}
       set branches {}
+      set others {}
       foreach pin [driven_pins $leaf_net] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $pin is_register_clock]} {
-          if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-            lappend registers $pin
-          }
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+          lappend others $pin
+        } elseif {[get_property $pin is_register_clock]} {
+          lappend registers $pin
         } elseif {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]]} {
           lappend branches $cell
+        } elseif {[string match clkload* [get_full_name $cell]]} {
+          lappend others $pin
         }
       }
 
@@ -305,9 +308,33 @@ if {$step eq "clock"} {
           set sum_y [expr {$sum_y + $y}]
         }
       }
+      # SRAM pins and dummy loads far from a leaf
+      # In trial e29 the nine registers of one leaf lay within 50 um of it
+      # and read 0.29 ns, because the same net ran 90 um and more to SRAM 3's
+      # clock pin and to a dummy load of the tree builder. Those loads go to
+      # a copy of the leaf beside it, on the leaf's input net, so that they
+      # keep their number of stages.
       if {![llength $far]} {
-        puts [format "Clock leaf %s: %d registers over %.2f ns with no register beyond %.0f um, left as it is" \
-          $leaf [llength $slow_pins] $eco_clock_slew_ns $eco_leaf_reach_um]
+        set far_others {}
+        foreach pin $others {
+          lassign [pin_centre $pin] x y
+          if {abs($x - $leaf_x) + abs($y - $leaf_y) > $eco_leaf_reach_um} {
+            lappend far_others $pin
+          }
+        }
+        if {![llength $far_others]} {
+          puts [format "Clock leaf %s: %d registers over %.2f ns with no load beyond %.0f um, left as it is" \
+            $leaf [llength $slow_pins] $eco_clock_slew_ns $eco_leaf_reach_um]
+          continue
+        }
+        set name ${name_prefix}_twin[incr split]
+        add_buffer [get_property [get_cells $leaf] ref_name] $name [list $leaf_x $leaf_y] $far_others
+        set twin_input [[$block findInst $name] findITerm A]
+        $twin_input disconnect
+        $twin_input connect [sta::sta_to_db_net [get_nets -of_objects [get_pins $leaf/A]]]
+        lappend ::reroute_nets [get_full_name $leaf_net] [get_full_name [get_nets -of_objects [get_pins $leaf/A]]]
+        puts [format "Clock leaf %s: %d SRAM pins and dummy loads beyond %.0f um moved to %s on the leaf's input net" \
+          $leaf [llength $far_others] $eco_leaf_reach_um $name]
         continue
       }
       set centre_x [expr {$sum_x / [llength $far]}]
