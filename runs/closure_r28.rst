@@ -194,8 +194,32 @@ dummy load of the tree builder (``clkload116``, an ``inv_12``) 90 um away,
 and a ``clkbuf_2`` pad from the tree stage feeds the leaf. In ``r28`` the
 split moved both loads behind a buffer and the registers passed; with SRAM
 pins left out, nothing moves. This leaf needs the SRAM pin and the dummy
-load on a driver of their own that adds no stage, and that is not written
-yet.
+load on a driver of their own that adds no stage.
+
+Commit 7dd03db gives such loads a copy of the leaf beside it, on the leaf's
+input net. Trial ``e30`` ran it on ``r28``'s route. After its first clock
+step the flow's extraction at ss reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock slew (ns)
+     - arrival (ns)
+   * - the nine registers of ``clkbuf_4_15_0_word_south_quarter3_clk``
+     - 0.105 (0.285 before)
+     - 4.666
+   * - SRAM 3 ``clk0``, ``clk1``
+     - 0.262, 0.298
+     - 4.650, 4.766
+   * - ``core_rdata[9]``
+     - 0.101
+     - 5.028
+
+Its first slow step then needed more than five attempts (18, 47, 80, 190
+and 203 nets), where ``e29``'s needed two, and ``e30`` had not reached
+sign-off when this record was written, so its sign-off figures are not
+known.
 
 The clock report passes with 0.651 ns of skew at ss, flat timing passes
 (+0.041 ns of setup at ss, +0.022 ns of hold at ff), and the bank's own
@@ -232,7 +256,7 @@ setup and hold are +0.061 and +0.026 ns.
 Not checked
 -----------
 
-Both trials reused ``r28``'s group and the bank's route up to the ECO, so
+The three trials reused ``r28``'s group and the bank's route up to the ECO, so
 they do not show how the changes fare on another route. The message that
 names the buffer after a logic cell was corrected after ``e28`` ran, and
 that buffer was then dropped. Where ``r24`` and ``r28`` part in the

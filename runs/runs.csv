@@ -95,3 +95,4 @@ r27,92caadd,both,make signoff from a clean clone; lost with the machine in the b
 r28,5ab86aa,both,make signoff from a clean clone,0.024,,0.023,0,0,227098,"group SIGNOFF PASS (setup +0.024 ns ss, hold +0.067 ns ff); bank SIGNOFF FAIL on electrical (2 slew pins at ss: wire9858/A 0.83 ns, driven by the a222oi_1 _5308_) and clocks (195.47 ps at tt at core_rdata[9], driven by the ECO's far buffer eco1_clock_far1); bank setup +0.064 ns, hold +0.023 ns (shift, ff); routing, antenna, drc, lvs pass; flat PASS (+0.044, +0.022 ns); clock report FAIL (skew 0.740 ns ss, latest sink SRAM 2's clk0 at 5.186 ns behind eco1_clock_far7); I/O registers within 0.112 ns of T, word_clk_out 0.220 and 0.077 ns after the fabric mean; the other own checks pass"
 e28,9ab2c22 (earlier form),iob_bank,"trial: bank ECO at 8 threads on r28's bank route, sign-off, clock report and flat timing",0.064,,0.024,,0,,"SRAM clock pins out of the leaf splits (4 splits instead of 7), far buffers among the far sinks, a buf_4 after a logic cell over the slew limit; bank SIGNOFF FAIL on electrical (_5308_/Y 0.923 ns at ss after two such buffers) and clocks (187.22 ps at tt at core_rdata[9], 10 of 3213 pins); clock report PASS (skew 0.657 ns ss, 0.230 ns ff); flat PASS (+0.042, +0.024 ns)"
 e29,9ab2c22,iob_bank,"trial: bank ECO at 8 threads on r28's bank route, sign-off, clock report and flat timing",0.061,,0.026,,0,,"core_rdata[9] moved from its branch net to leaf 30 of quarter 1; input drivers of _5308_ sized up (its output 0.83 to 0.82 ns); bank SIGNOFF FAIL on electrical (_5308_/Y 0.821 ns at ss) and clocks (180.97 ps at tt at ram_addr[29], 9 registers of clkbuf_4_15_0_word_south_quarter3_clk, whose net also runs to SRAM 3's clock pin and a dummy load); clock report PASS (skew 0.651 ns ss, 0.227 ns ff); flat PASS (+0.041, +0.022 ns)"
+e30,7dd03db,iob_bank,trial: bank ECO at 8 threads on r28's bank route; not at sign-off when recorded,,,,,,,"SRAM 3's clock pin and the dummy load clkload116 moved to a copy of clkbuf_4_15_0_word_south_quarter3_clk on its input net: its nine registers at 0.105 ns of clock slew at ss after the first clock step (0.285 ns in e29), SRAM 3's pins at 4.650 and 4.766 ns, core_rdata[9] at 0.101 ns; the first slow step's route grew from 18 to 203 nets over five attempts"

@@ -40,8 +40,10 @@ Commit 9ab2c22 changes the bank's ECO for these causes, and commit e1d4434
 maps the bank without the `a222oi_1`. On `r28`'s route the ECO of 9ab2c22
 brings the skew to 0.651 ns and moves the slow register to a leaf (trial
 `e29`), but nine registers of one south-tier leaf, whose net also runs to
-an SRAM clock pin, still read 181 ps at tt. Neither commit has been through
-a whole run yet.
+an SRAM clock pin, still read 181 ps at tt. Commit 7dd03db puts that SRAM pin and a dummy
+load of the tree on a copy of the leaf, which took the nine registers from
+0.285 to 0.105 ns at ss after the first clock step in trial `e30`. None of
+these commits has been through a whole run yet.
 
 The group's setup margin at ss was +0.054 ns in `r24` and is +0.024 ns in
 `r28`, below the +0.03 ns aimed at. The commits between the two runs
