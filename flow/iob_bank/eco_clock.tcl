@@ -7,7 +7,11 @@
 # groups 2 and 3 ran down to the strip and 730 um west along it, with
 # 0.31 pF of wire: their drivers' outputs slewed in 0.32 ns and their 34 far
 # pins in 1.21 ns. Such a net gets a buffer for its slow pins halfway along
-# its routed wire to the farthest of them.
+# its routed wire to the farthest of them, or a chain of buffers at equal
+# spacing where that wire is longer than two eco_split_span_um. In run r31
+# one net from the centre channel was routed 5,473 um round the bank's east
+# edge, mostly on met1, and after one buffer halfway its far pin still took
+# 1.68 ns at ss.
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set violators [utl::teeStringEnd]
@@ -186,9 +190,9 @@ proc routed_path {net driver pins} {
   return [lmap point $route {lmap value $point {um $value}}]
 }
 
-# The point nearest the middle of a route that lies outside the macros,
-# taken every 5 um along it
-proc route_middle {route} {
+# The point nearest a fraction of the way along a route that lies outside
+# the macros, taken every 5 um along it
+proc route_point {route fraction} {
   set length 0.0
   foreach point [lrange $route 1 end] previous [lrange $route 0 end-1] {
     set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
@@ -202,7 +206,7 @@ proc route_middle {route} {
     for {set along 0.0} {$along < $span} {set along [expr {$along + 5.0}]} {
       set x [expr {$x0 + ($x1 - $x0) * $along / $span}]
       set y [expr {$y0 + ($y1 - $y0) * $along / $span}]
-      set miss [expr {abs($walked + $along - $length / 2)}]
+      set miss [expr {abs($walked + $along - $length * $fraction)}]
       if {![in_macro $x $y] && ($best eq "" || $miss < [lindex $best 2])} {
         set best [list $x $y $miss]
       }
@@ -220,13 +224,21 @@ dict for {driver_name pins} $slow_pins {
     puts "Slew: $driver_name is the largest buffer, but its net has no routed path to its slow pins, left as it is"
     continue
   }
-  lassign [route_middle $route] middle length
-  lassign $middle x y
-  set name ${name_prefix}_split[incr split]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] \
-    -net [get_nets -of_objects $driver] -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  puts [format "Slew: %s is the largest buffer; its %d pins over the limit, %.0f um of route away, go to %s at (%.1f, %.1f) um" \
-    $driver_name [llength $pins] $length $name $x $y]
+  set length [lindex [route_point $route 0.5] 1]
+  set pieces [expr {max(2, int(ceil($length / $eco_split_span_um)))}]
+  set loads $pins
+  for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+    lassign [lindex [route_point $route [expr {double($piece) / $pieces}]] 0] x y
+    set name ${name_prefix}_split[incr split]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0] \
+      -net [get_nets -of_objects $driver] -load_pins $loads -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    # insert_buffer takes the name as a stem, so the new buffer is found as
+    # the driver of its loads.
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    puts [format "Slew: %s is the largest buffer; its %d pins over the limit, %.0f um of route away, %d of %d along it go to %s at (%.1f, %.1f) um" \
+      $driver_name [llength $pins] $length $piece $pieces [get_full_name $buffer] $x $y]
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+  }
 }
 
 # Trunk inputs over the slew target

@@ -185,6 +185,11 @@ set eco_leaf_reach_um 100
 set eco_clock_tcl flow/iob_bank/eco_clock.tcl
 set eco_forward_lag_ns 0.2
 set eco_forward_window_ns 0.3
+# Longest piece of a slow net's routed wire between the buffers that the
+# clock step puts along it. A buffer halfway along 2,996 um took the far pin
+# from 1.38 to 0.47 ns at ss (trial e26), so routes up to twice this keep one
+# buffer.
+set eco_split_span_um 1500
 # The groups' registers are held within this spread of each other at ss,
 # by the sizes of the trunk's buffers (flow/iob_bank/eco_clock.tcl). The
 # plan allows the I/O registers 0.15 ns about their mean, and in run r21 the

@@ -24,11 +24,11 @@ run() {
 }
 
 # The ECO's nets routed around the held wires. An attempt that ends with
-# code 3 has added held nets in the router's way to the list, and the next
-# starts again from the DEF with them.
+# code 3 has listed the nets of its violations and the held nets in their
+# way, and the next routes those on the wires that it left.
 route_attempt() {
   local stage=$1 attempt status log
-  for attempt in 1 2 3 4 5 6 7 8; do
+  for attempt in 1 2 3 4 5 6 7 8 9 10; do
     log=$level_dir/logs/${stage}_route$attempt.log
     echo "${stage}_route$attempt: eco_route.py"
     set +e
@@ -45,7 +45,7 @@ route_attempt() {
       exit 1
     fi
   done
-  echo "${stage}: the held nets in the router's way still grew after $attempt attempts"
+  echo "${stage}: violations were still left after $attempt attempts"
   return 1
 }
 
@@ -59,7 +59,7 @@ eco_step() {
     corner=slow
     eco_kind=clock
   fi
-  rm -f "$level_dir/$stage".{changed,odb,held.def,routed.def,def,route_nets,held_nets,connect.tcl}
+  rm -f "$level_dir/$stage".{changed,odb,held.def,progress.def,routed.def,def,route_nets,held_nets,connect.tcl}
   run "$stage" CORNER=$corner ECO_STEP=$eco_kind "$@" SOURCE_STAGE=$source_stage STAGE=$stage \
     "${OPENROAD:-openroad}" -no_init -exit flow/scripts/eco.tcl
   if [ ! -f "$level_dir/$stage.changed" ]; then

@@ -15,6 +15,13 @@
 # Holding every net as a special net gave phantom violations at held vias
 # and wire ends, and the nets to release grew from 20 to 375 in three
 # attempts (run b13).
+#
+# An attempt that ends with violations writes its wires to a progress DEF,
+# and the next attempt starts from it, routing afresh only the nets named in
+# or near a violation. When every attempt started again from the ECO's DEF
+# with all earlier nets, each attempt rerouted a larger set in the same
+# crowded corner, and the first slow step of run r31 grew from 32 to 257
+# nets over eight attempts with one to three shorts left in each.
 
 import os
 import re
@@ -40,7 +47,9 @@ tcl(f"set_thread_count {os.environ['THREADS']}")
 tcl("read_lef $tech_lef")
 tcl("read_lef $cell_lef")
 tcl("if {[info exists macro_lefs]} { foreach lef $macro_lefs { read_lef $lef } }")
-tcl(f"read_def {out_dir}/{stage}.held.def")
+progress_def = f"{out_dir}/{stage}.progress.def"
+progress = os.path.exists(progress_def)
+tcl(f"read_def {progress_def if progress else out_dir + '/' + stage + '.held.def'}")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
@@ -84,15 +93,23 @@ def hold(net):
 
 
 # A listed net that still has wires, one released by an earlier attempt,
-# is routed afresh.
+# is routed afresh. In a progress DEF the held nets are special already, and
+# a net with a rule that an earlier attempt routed stays a plain net, so
+# that the splice finds the held nets of the first attempt only.
 held = []
 shapes = 0
+if progress:
+    with open(f"{out_dir}/{stage}.held_nets") as listing:
+        held = listing.read().split()
+    plain = [name for name in held if block.findNet(name) is None or not block.findNet(name).isSpecial()]
+    if plain:
+        sys.exit(f"eco_route: {len(plain)} held nets are not special in the progress DEF, such as {plain[0]}")
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() not in ("SIGNAL", "CLOCK") or net.getWire() is None:
         continue
     if net.getName() in route_names:
         odb.dbWire_destroy(net.getWire())
-    elif net.getNonDefaultRule() is not None:
+    elif net.getNonDefaultRule() is not None and not progress:
         shapes += hold(net)
         held.append(net.getName())
 started = time.time()
@@ -115,9 +132,12 @@ def log(message):
     print(f"eco_route: {message} ({time.time() - started:.0f} s)", flush=True)
 
 
-log(f"{len(held)} nets held with {shapes} shapes, {len(route_names)} nets to route")
-with open(f"{out_dir}/{stage}.held_nets", "w") as listing:
-    listing.write("\n".join(held) + "\n")
+if progress:
+    log(f"{len(held)} nets held from the first attempt, {len(route_names)} nets to route on the progress DEF")
+else:
+    log(f"{len(held)} nets held with {shapes} shapes, {len(route_names)} nets to route")
+    with open(f"{out_dir}/{stage}.held_nets", "w") as listing:
+        listing.write("\n".join(held) + "\n")
 
 
 tcl("set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]")
@@ -136,9 +156,11 @@ def nets_in_the_way(margin_um):
     The router moves no net that it has no guide for, so every net with
     wires is fixed to it, held or not. Besides the nets named in a
     violation, signal nets with wires near any violation count, within a
-    margin that grows with each attempt.
+    margin that grows with the first attempts. The listed nets named in a
+    violation come back apart, since their wires stay in a progress DEF.
     """
     found = set()
+    listed = set()
     near = []
     with open(drc_report) as report:
         sources = []
@@ -146,6 +168,7 @@ def nets_in_the_way(margin_um):
             line = line.strip()
             if line.startswith("srcs:"):
                 sources = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+                listed.update(name for name in sources if name in route_names)
             elif line.startswith("bbox"):
                 found.update(name for name in sources if name not in route_names and block.findNet(name) is not None
                              and block.findNet(name).getSigType() in ("SIGNAL", "CLOCK"))
@@ -179,7 +202,7 @@ def nets_in_the_way(margin_um):
                         break
             if hit:
                 found.add(name)
-    return found
+    return found, listed
 
 
 def detailed_route():
@@ -192,17 +215,20 @@ def detailed_route():
         "return ok")
 
 
-# A route that ends with a held net among its violations, or that stops at
-# a pin without access (DRT-1231), adds that net to the list, and the session
-# ends with code 3 for the next attempt to start again from the DEF. Nets
-# released within the session got no guides from the global router, and
-# the router then stopped (DRT-0218).
+# A route that ends with a held net among its violations adds that net to
+# the list, writes the progress DEF, and ends with code 3 for the next
+# attempt to route the violations' nets again from it. A route that stops at
+# a pin without access (DRT-1231) has no wires worth keeping, so the next
+# attempt starts from the same DEF as this one, with that pin's net added.
+# Nets released within the session got no guides from the global router,
+# and the router then stopped (DRT-0218).
 attempt = int(os.environ.get("ECO_ROUTE_ATTEMPT", "1"))
 
 
 def route_clean(label):
     result = detailed_route()
     released = set()
+    again = set()
     if result != "ok":
         found = re.search(r"DRT-1231\] Pin (\S+) does not have access point", result)
         if not found:
@@ -214,21 +240,25 @@ def route_clean(label):
             sys.exit(f"eco_route: the router stopped at {pin}, whose net it routes afresh already")
         released.add(iterm.getNet().getName())
         violations = -1
+        again = set(route_names)
     else:
         violations = int(tcl("detailed_route_num_drvs"))
         if violations:
-            released = nets_in_the_way(1.0 * attempt)
+            released, again = nets_in_the_way(1.0 * min(attempt, 3))
     lost = lost_wires()
     released |= lost
     log(f"{label}: {violations} violations, {len(released)} nets in the way to route afresh, "
         f"{len(lost)} of them without their wires")
     if result == "ok" and violations == 0 and not lost:
         return
-    if not released:
+    if not released and not again:
         sys.exit(f"eco_route: {violations} violations left, with no net in their way to route afresh")
+    if result == "ok":
+        tcl(f"write_def {progress_def}")
     with open(f"{out_dir}/{stage}.route_nets", "w") as listing:
-        listing.write("\n".join(sorted(route_names | released)) + "\n")
-    log(f"attempt {attempt} ends; the next routes {len(released)} more nets: {' '.join(sorted(released))}")
+        listing.write("\n".join(sorted(again | released)) + "\n")
+    log(f"attempt {attempt} ends; the next routes {len(again)} of these nets again and {len(released)} more: "
+        f"{' '.join(sorted(released))}")
     sys.exit(3)
 
 
