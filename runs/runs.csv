@@ -96,3 +96,5 @@ r28,5ab86aa,both,make signoff from a clean clone,0.024,,0.023,0,0,227098,"group 
 e28,9ab2c22 (earlier form),iob_bank,"trial: bank ECO at 8 threads on r28's bank route, sign-off, clock report and flat timing",0.064,,0.024,,0,,"SRAM clock pins out of the leaf splits (4 splits instead of 7), far buffers among the far sinks, a buf_4 after a logic cell over the slew limit; bank SIGNOFF FAIL on electrical (_5308_/Y 0.923 ns at ss after two such buffers) and clocks (187.22 ps at tt at core_rdata[9], 10 of 3213 pins); clock report PASS (skew 0.657 ns ss, 0.230 ns ff); flat PASS (+0.042, +0.024 ns)"
 e29,9ab2c22,iob_bank,"trial: bank ECO at 8 threads on r28's bank route, sign-off, clock report and flat timing",0.061,,0.026,,0,,"core_rdata[9] moved from its branch net to leaf 30 of quarter 1; input drivers of _5308_ sized up (its output 0.83 to 0.82 ns); bank SIGNOFF FAIL on electrical (_5308_/Y 0.821 ns at ss) and clocks (180.97 ps at tt at ram_addr[29], 9 registers of clkbuf_4_15_0_word_south_quarter3_clk, whose net also runs to SRAM 3's clock pin and a dummy load); clock report PASS (skew 0.651 ns ss, 0.227 ns ff); flat PASS (+0.041, +0.022 ns)"
 e30,7dd03db,iob_bank,trial: bank ECO at 8 threads on r28's bank route; not at sign-off when recorded,,,,,,,"SRAM 3's clock pin and the dummy load clkload116 moved to a copy of clkbuf_4_15_0_word_south_quarter3_clk on its input net: its nine registers at 0.105 ns of clock slew at ss after the first clock step (0.285 ns in e29), SRAM 3's pins at 4.650 and 4.766 ns, core_rdata[9] at 0.101 ns; the first slow step's route grew from 18 to 203 nets over five attempts"
+r31,01315a5,both,make signoff from a clean clone,-0.163,-0.284,0.046,0,0,224790,"group SIGNOFF PASS (setup +0.054 ns ss, hold +0.084 ns ff, the figures of r24); bank SIGNOFF FAIL on slack (setup -0.163 ns at ss, pad_i[7] to u_group0/pad_i[7], 5 endpoints), electrical (156 slew pins at ss, worst ANTENNA_1503/DIODE 1.706 ns on the net of place7917/A, routed 5,473 um round the bank's east edge; SRAM 3's dout0[14] at 28.77 fF), record (the setup figure) and clocks (only because the pending clock-slew row has nothing failing under it); the ECO's first slow step was dropped after its route grew from 32 to 257 nets in eight attempts, so no slow step ran; flat FAIL (func setup -0.008 ns at ss, a pad path); clock report PASS (skew 0.591 ns ss, 0.244 ns ff; I/O registers within 0.129 ns of T; word_clk_out 0.263 and 0.090 ns after the fabric mean); the other own checks pass"
+e31,301c0de,iob_bank,trial: bank ECO at 8 threads on r31's bank route; stopped once its clock step had been dropped,,,,,,,"the clock step put three buffers along the 5,473 um net of wire12431; on the progress DEF the clock step's route went back and forth between two sets of about 33 nets (15 shorts after each DEF written behind a diode round), was dropped after ten attempts, and the ECO went on without clock steps"

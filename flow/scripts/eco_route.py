@@ -218,14 +218,18 @@ def detailed_route():
 # A route that ends with a held net among its violations adds that net to
 # the list, writes the progress DEF, and ends with code 3 for the next
 # attempt to route the violations' nets again from it. A route that stops at
-# a pin without access (DRT-1231) has no wires worth keeping, so the next
-# attempt starts from the same DEF as this one, with that pin's net added.
+# a pin without access (DRT-1231) has no wires worth keeping, and an antenna
+# round's diodes move the cells beside them, so after either the next
+# attempt starts from the same DEF as this one, with every net of this one
+# and the new ones. A progress DEF written after a diode round gave shorts
+# between wires that no attempt routed (trial e31, attempts 7 and 9, 15
+# each), and its clock step went back and forth between two sets of nets.
 # Nets released within the session got no guides from the global router,
 # and the router then stopped (DRT-0218).
 attempt = int(os.environ.get("ECO_ROUTE_ATTEMPT", "1"))
 
 
-def route_clean(label):
+def route_clean(label, keep_wires):
     result = detailed_route()
     released = set()
     again = set()
@@ -240,7 +244,6 @@ def route_clean(label):
             sys.exit(f"eco_route: the router stopped at {pin}, whose net it routes afresh already")
         released.add(iterm.getNet().getName())
         violations = -1
-        again = set(route_names)
     else:
         violations = int(tcl("detailed_route_num_drvs"))
         if violations:
@@ -253,8 +256,10 @@ def route_clean(label):
         return
     if not released and not again:
         sys.exit(f"eco_route: {violations} violations left, with no net in their way to route afresh")
-    if result == "ok":
+    if result == "ok" and keep_wires:
         tcl(f"write_def {progress_def}")
+    else:
+        again |= route_names
     with open(f"{out_dir}/{stage}.route_nets", "w") as listing:
         listing.write("\n".join(sorted(again | released)) + "\n")
     log(f"attempt {attempt} ends; the next routes {len(again)} of these nets again and {len(released)} more: "
@@ -263,7 +268,7 @@ def route_clean(label):
 
 
 tcl(f"global_route -congestion_report_file {reports}.congestion.rpt -allow_congestion")
-route_clean("ECO nets")
+route_clean("ECO nets", True)
 
 # Diodes where a new route breaks the antenna rule, each round with its own
 # route. The repair's own global route must accept the congestion that the
@@ -294,7 +299,7 @@ for antenna_round in range(1, 4):
             restored += 1
         odb.dbWire_destroy(copy)
     log(f"antenna round {antenna_round}: wires of {restored} nets that the repair stripped put back")
-    route_clean(f"antenna round {antenna_round}")
+    route_clean(f"antenna round {antenna_round}", False)
 tcl(f"check_antennas -report_file {reports}.antennas.txt")
 
 # Every routed net must have come out with wires.
