@@ -158,8 +158,13 @@ if {$step ne "clock" && $corner eq "slow" && [info exists eco_merge_buffer_pairs
       if {[string match pad_corner_* [get_full_name $second]]} {
         continue
       }
+      # Antenna diodes on the net between them do not count as loads. In
+      # run r31 a diode beside place9688 kept pad_i[54]'s port buffer and
+      # its buf_6 apart, and the pad path missed setup by 0.104 ns at ss
+      # (trial e31b).
       set between [get_nets -of_objects [get_pins -of_objects $first -filter "direction == output"]]
-      if {[llength [get_pins -of_objects $between]] != 2} {
+      set between_pins [lsearch -all -inline -not -glob [lmap pin [get_pins -of_objects $between] {get_property [get_cells -of_objects $pin] ref_name}] *__diode_*]
+      if {[llength $between_pins] != 2} {
         continue
       }
       # A port keeps its own buffer.
