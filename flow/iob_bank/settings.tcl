@@ -190,6 +190,10 @@ set eco_forward_window_ns 0.3
 # from 1.38 to 0.47 ns at ss (trial e26), so routes up to twice this keep one
 # buffer.
 set eco_split_span_um 1500
+# SRAM outputs whose load the ECO finds over this get a buffer at the pin:
+# the Liberty's 27.56 fF on the dout buses less 5%, for the routes that the
+# ECO changes afterwards.
+set eco_macro_output_load_pf [dict create $eye_ram_master 0.0262]
 # The groups' registers are held within this spread of each other at ss,
 # by the sizes of the trunk's buffers (flow/iob_bank/eco_clock.tcl). The
 # plan allows the I/O registers 0.15 ns about their mean, and in run r21 the

@@ -471,24 +471,57 @@ if {$step eq "clock"} {
   # Macro outputs over their capacitance limit
   # repair_design leaves a net that an SRAM output drives as it is
   # (u_eye_ram1's dout0[5] at 30.24 fF against 27.56 fF in sign-off, run
-  # r5), so such a net gets a buffer at the macro's pin.
+  # r5), so such a net gets a buffer at the macro's pin. Where the level
+  # gives a load limit for a macro's outputs (eco_macro_output_load_pf, by
+  # master), the ECO also measures each such output's load itself, since the timer here does
+  # not always hold a macro's output bus to the Liberty's limit: it passed
+  # SRAM 3's dout0[14] at 28.55 fF, which sign-off failed against 27.56 fF
+  # (trial e31c).
+  set macro_pins {}
   if {[sta::max_capacitance_violation_count] > 0} {
     utl::teeStringBegin
     report_check_types -max_capacitance -violators
     set violators [utl::teeStringEnd]
-    set buffered 0
     foreach line [split $violators \n] {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-        continue
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        lappend macro_pins $name
       }
-      set pin [get_pins $name]
-      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        continue
-      }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] \
-        -location [pin_centre $pin] -buffer_name ${name_prefix}_macro[incr buffered] -net_name ${name_prefix}_macro${buffered}_net
-      puts "ECO at $corner: $name over its capacitance limit, buffered by ${name_prefix}_macro$buffered"
     }
+  }
+  if {[info exists eco_macro_output_load_pf]} {
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $eco_macro_output_load_pf $master]} {
+        continue
+      }
+      set load_limit [dict get $eco_macro_output_load_pf $master]
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        utl::redirectStringBegin
+        report_net -digits 5 [get_full_name $net]
+        set listing [utl::redirectStringEnd]
+        if {![regexp {Total capacitance: (?:\S+-)?(\S+)} $listing -> load]} {
+          error "ECO at $corner: no load in the report of [get_full_name $pin]'s net"
+        }
+        if {$load > $load_limit} {
+          lappend macro_pins [get_full_name $pin]
+          puts [format "ECO at %s: %s drives %.5f pF, over %.5f pF" $corner [get_full_name $pin] $load $load_limit]
+        }
+      }
+    }
+  }
+  set buffered 0
+  foreach name [lsort -unique $macro_pins] {
+    set pin [get_pins $name]
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] \
+      -location [pin_centre $pin] -buffer_name ${name_prefix}_macro[incr buffered] -net_name ${name_prefix}_macro${buffered}_net
+    puts "ECO at $corner: $name over its capacitance limit, buffered by ${name_prefix}_macro$buffered"
   }
 
   if {[sta::worst_slack -max] < $eco_setup_margin_ns || [sta::worst_slack -min] < 0.0} {
