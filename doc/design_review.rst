@@ -47,9 +47,9 @@ the word open.
        of one arrival.
      - Flat timing across both levels at ss and ff on every pad port, and the
        clock report for the I/O registers: the I/O registers of all four
-       groups lie within 0.101 ns of ``T`` at ss and 0.037 ns at ff, and
-       flat pad timing passes with +0.172 ns of setup at ss and +0.147 ns
-       of hold at ff (run ``r16``). Closed
+       groups lie within 0.105 ns of ``T`` at ss and 0.034 ns at ff, and
+       flat pad timing passes with +0.024 ns of setup at ss and +0.158 ns
+       of hold at ff (run ``r32``). Closed
    * - R3
      - At DDR ratio 4 a transmit word taken at W1 by the fabric register, W2
        by the group and W3 by the serializer's word register loads one edge
@@ -197,7 +197,7 @@ the word open.
        and checks the word clock (run ``bench1``); the gating checks pass at
        ss, tt and ff in the group's sign-off, and the bank's setup and hold,
        which time the gate's enable, pass in both modes at ss, tt and ff in
-       its sign-off and flat (run ``r24``). Closed
+       its sign-off and flat (run ``r32``). Closed
    * - S5
      - ``word_clk_out`` has no defined phase against the registers that the
        fabric budgets count from, so ``fab_tx_data`` could be taken a cycle
@@ -206,11 +206,11 @@ the word open.
      - The specification places its edge at the port within 0.3 ns of the
        fabric port registers' mean arrival at ss and ff, and the flow aims
        it 0.2 ns after that mean at ss.
-     - The ``word_clk_out`` entry of the clock report: 0.286 ns after the
-       fabric port registers' mean at ss and 0.097 ns at ff, and shift-mode
+     - The ``word_clk_out`` entry of the clock report: 0.262 ns after the
+       fabric port registers' mean at ss and 0.090 ns at ff, and shift-mode
        hold, the port's output hold among it, passes in the bank's sign-off
-       (worst +0.053 ns at ff) and flat (worst +0.064 ns at ff), run
-       ``r24``. Closed
+       (worst +0.046 ns at ff, at ``word_clk_out``) and flat (worst
+       +0.066 ns at ff), run ``r32``. Closed
    * - S6
      - Case analysis on the tap registers removes their step logic and scan
        paths from timing, and a hold miss there breaks a chain in silicon.
@@ -219,5 +219,5 @@ the word open.
      - Setup and hold in both modes at ss and ff, with the tap registers'
        paths timed: the group signs off in both modes at ss, tt and ff, the
        bank's setup and hold pass in its sign-off, and flat timing passes in
-       both modes at ss and ff (run ``r24``: group +0.054 ns and +0.084 ns,
-       bank +0.087 ns and +0.053 ns, flat +0.080 ns and +0.064 ns). Closed
+       both modes at ss and ff (run ``r32``: group +0.054 ns and +0.084 ns,
+       bank +0.032 ns and +0.046 ns, flat +0.024 ns and +0.066 ns). Closed

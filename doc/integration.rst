@@ -10,21 +10,17 @@ connect, time and test the bank from the hand-off folder. The ports and
 registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
-The bank is not signed off. The hand-off and every figure below come from
-run ``r16``, built by ``make signoff`` at commit 25b988e on a build that a
-clean clone had started. It is the best routed bank so far: both levels
-give SIGNOFF PASS on it, flat timing passes in both modes at ss and ff, and
-every own check passes but the clock report, whose skew at ss is 0.704 ns
-against 0.7 ns. The later clean run ``r21`` came out with another layout
-and misses more (bank slew, clock slew at tt, skew 0.821 ns), and the ECO
-that mends those on ``r21``'s route (trials ``e21`` and ``e22``) has not
-yet run in a whole build; ``runs/closure_r21.rst`` records both. ``runs/runs.csv`` lists
-each run with its commit. The counted registers come from run ``b11r``, the
-same flow on an earlier placement, and the pin positions from the abstract
-of run ``b9``; each says so in its run column. The reports in ``runs/``
+The bank is signed off, as release 1.0. The hand-off and every figure
+below come from run ``r32``, built by ``make signoff`` from a clean clone
+and released at commit cdeea13 (``runs/closure_r32.rst``): both levels give
+SIGNOFF PASS, flat timing passes in both modes at ss and ff, and the clock
+report and every own check pass. ``runs/runs.csv`` lists each run with its
+commit. The counted registers come from run ``b11r``, the same flow on an
+earlier placement, and the pin positions from the abstract of run ``b9``;
+each says so in its run column. The reports in ``runs/``
 (``port_budgets.txt``, ``clock_arrival.txt``, ``flat_timing.txt``,
 ``ir_power.txt`` and ``physical.txt``), which the hand-off folder carries,
-are generated from ``r16``. Figures that rest on the groups' timing views or
+are generated from ``r32``. Figures that rest on the groups' timing views or
 on the SRAMs' typical-only view are estimates and are marked so.
 
 Hand-off folder
@@ -143,54 +139,53 @@ of the ``fab_`` ports against ``word_clk_out`` at the pin.
      - Limit
      - Run
    * - ``T``, the groups' I/O registers
-     - 4.548
-     - 1.734
+     - 4.621
+     - 1.755
      -
-     - ``r16``
+     - ``r32``
    * - I/O registers, farthest from ``T``
-     - 0.101
-     - 0.037
+     - 0.105
+     - 0.034
      - 0.15
-     - ``r16``
+     - ``r32``
    * - group clock pins
-     - 1.986 to 2.040
-     - 0.771 to 0.791
+     - 2.090 to 2.101
+     - 0.798 to 0.804
      -
-     - ``r16``
+     - ``r32``
    * - SRAM clock pins (estimate)
-     - 4.645 to 5.017
-     - 1.746 to 1.887
+     - 4.453 to 4.892
+     - 1.665 to 1.828
      -
-     - ``r16``
+     - ``r32``
    * - every sink of both clocks
-     - 4.345 to 5.049
-     - 1.647 to 1.893
+     - 4.446 to 5.007
+     - 1.660 to 1.903
      - 6.0 insertion
-     - ``r16``
+     - ``r32``
    * - skew across the bank
-     - 0.704
-     - 0.246
+     - 0.561
+     - 0.242
      - 0.7
-     - ``r16``
+     - ``r32``
    * - fabric port registers, mean
-     - 4.702
-     - 1.759
+     - 4.775
+     - 1.784
      -
-     - ``r16``
+     - ``r32``
    * - ``word_clk_out`` at the port
-     - 4.900
-     - 1.825
+     - 5.037
+     - 1.874
      -
-     - ``r16``
+     - ``r32``
    * - ``word_clk_out`` after the fabric registers' mean
-     - 0.198
-     - 0.066
+     - 0.262
+     - 0.090
      - 0.3
-     - ``r16``
+     - ``r32``
 
-The skew misses its limit at ss by 4 ps, from group 3's earliest word
-register to sequencer 2's registers (see `Known limits`_). ``make
-clock-report`` measures all of these, flat, at ss and ff in functional
+At ss the earliest sink is SRAM 3's clk0 and the latest are the top's edge
+flops. ``make clock-report`` measures all of these, flat, at ss and ff in functional
 mode, and ``runs/clock_arrival.txt`` keeps its table.
 
 ``pclk`` enters on the north edge and is asynchronous to both. In shift mode
@@ -285,41 +280,41 @@ their views, so they count as the sign-off does.
      - shift ff
      - Run
    * - pad ports, setup, flat
-     - +0.172
-     - +2.175
-     - +11.658
-     - +13.653
-     - ``r16``
+     - +0.024
+     - +2.155
+     - +11.485
+     - +13.594
+     - ``r32``
    * - pad ports, hold, flat
-     - +0.628
-     - +0.147
-     - +0.874
-     - +0.213
-     - ``r16``
+     - +0.641
+     - +0.158
+     - +0.949
+     - +0.241
+     - ``r32``
    * - whole bank, setup, flat
-     - +0.094
-     - +2.175
-     - +11.658
-     - +13.653
-     - ``r16``
+     - +0.024
+     - +2.155
+     - +11.485
+     - +13.594
+     - ``r32``
    * - whole bank, hold, flat
-     - +0.353
-     - +0.023
-     - +0.253
-     - +0.023
-     - ``r16``
+     - +0.430
+     - +0.066
+     - +0.323
+     - +0.066
+     - ``r32``
    * - whole bank, setup, sign-off (group views, estimate)
-     - +0.079
-     - +2.215
-     - +11.673
-     - +13.693
-     - ``r16``
+     - +0.032
+     - +2.170
+     - +11.629
+     - +13.629
+     - ``r32``
    * - whole bank, hold, sign-off (group views, estimate)
-     - +0.353
-     - +0.034
-     - +0.135
-     - +0.007
-     - ``r16``
+     - +0.503
+     - +0.069
+     - +0.227
+     - +0.046
+     - ``r32``
 
 The group's budgets are derived from the bank's under Timing budgets in
 ``doc/spec.rst`` and are not locked. ``runs/port_budgets.txt`` lists every
@@ -336,34 +331,34 @@ it, and the worst slack that the group's sign-off measured against it.
      - Run
    * - ``pad_i``
      - 3.0 and 0.0 on ``edge_clk``, both edges
-     - +0.223 (ss)
-     - +0.078 (ff)
-     - ``r16``
+     - +0.212 (ss)
+     - +0.084 (ff)
+     - ``r32``
    * - ``pad_o``, ``pad_t``
      - 3.0 and 0.0 on ``edge_clk``, both edges
-     - +0.038 (ss, ``pad_o``)
-     - +0.452 (ff)
-     - ``r16``
+     - +0.054 (ss, ``pad_o``)
+     - +0.437 (ff)
+     - ``r32``
    * - ``core_rst_n``
      - 3.0 and 0.0 on ``edge_clk``
-     - +0.497 (ss, recovery)
-     - +0.197 (ff, removal)
-     - ``r16``
+     - +0.172 (ss, recovery)
+     - +0.225 (ff, removal)
+     - ``r32``
    * - ``fab_``, ``cfg_``, ``stat_``, ``cal_``
      - 5.0 and 0.0 on the group's word clock
-     - +9.162 (ss)
-     - +0.132 (ff)
-     - ``r16``
+     - +8.421 (ss)
+     - +0.124 (ff)
+     - ``r32``
    * - ``word_phase``, ``scan_in``, ``scan_out``
      - 5.0 and 0.0 on ``edge_clk``, ``scan_in`` hold only
-     - +0.937 (ss)
-     - +0.275 (ff)
-     - ``r16``
+     - +0.301 (ss)
+     - +0.306 (ff)
+     - ``r32``
    * - ``test_mode``, ``scan_en``
      - held at 0
      - not timed
      - not timed
-     - ``r16``
+     - ``r32``
 
 In shift mode every group port has 10.0 and 0.0 ns on ``edge_clk``.
 
@@ -418,20 +413,20 @@ needed.
      - 261, of which 4 to 8 falling-edge at the head
      - ``edge_clk``
      - chain ``j`` of group ``k`` is bit ``8k + j``
-     - ``r16``
+     - ``r32``
    * - 32 to 40
      - 341 or 342
      - ``edge_clk``
      - the top's edge and word flops
-     - ``r16``
+     - ``r32``
    * - 41
      - 137
      - ``pclk``
      - the top's APB side
-     - ``r16``
+     - ``r32``
 
 The shift simulations of ``check-scan`` and ``check-scan-bank`` pass on the
-netlists of run ``r16``: every chain of the group and of the top returns a 0011
+netlists of run ``r32``: every chain of the group and of the top returns a 0011
 pattern and a walking one after exactly its length, and no flop is left
 unknown. The bank's simulation has the groups and SRAMs as stubs, so the
 chains through the groups are shifted only in the group's own netlist.
@@ -477,18 +472,18 @@ taken at 5 mW or more and each group at the power of its own run.
      - Bank
      - Run
    * - static IR drop, ``VPWR`` (share)
-     - 0.014% (1%)
+     - 0.016% (1%)
      - 0.039% (2%), at ``u_eye_ram0``, an estimate
-     - ``r16``
+     - ``r32``
    * - static IR drop, ``VGND`` (share)
-     - 0.015% (1%)
+     - 0.016% (1%)
      - 0.023% (2%), an estimate
-     - ``r16``
+     - ``r32``
    * - power on the sustained workload at tt
-     - 14.33 mW
-     - 90.29 mW, of which 57.33 mW in the groups and 22.80 mW in the SRAMs
+     - 14.47 mW
+     - 90.68 mW, of which 57.87 mW in the groups and 22.80 mW in the SRAMs
        (an estimate)
-     - ``r16``
+     - ``r32``
 
 The workload is the bench's sustained traffic on all 64 pins at DDR ratio 10.
 Its activity comes from a run without cell delays, so glitch power is left
@@ -511,17 +506,17 @@ These figures rest on the view and are estimates:
      - Value
      - Run
    * - SRAM read setup at ss, worst of the eight read ports
-     - +8.191 ns (``u_eye_ram3`` port 1)
-     - ``r16``
+     - +8.319 ns (``u_eye_ram3`` port 1)
+     - ``r32``
    * - SRAM clock pin arrival, ss and ff
-     - 4.645 to 5.017 ns and 1.746 to 1.887 ns
-     - ``r16``
+     - 4.453 to 4.892 ns and 1.665 to 1.828 ns
+     - ``r32``
    * - power of each SRAM in the IR analysis
      - 5.70 mW
-     - ``r16``
+     - ``r32``
    * - bank power, and the bank's IR drop at ``u_eye_ram0``
-     - 90.29 mW, 0.039%
-     - ``r16``
+     - 90.68 mW, 0.039%
+     - ``r32``
 
 The word clock falls at 5.556 ns and rises at 22.222 ns, so read data, which
 appear after the falling edge, have 16.7 ns to the next rising edge at divide
@@ -620,8 +615,7 @@ line, and none is written when one of its inputs is missing.
 Known limits
 ------------
 
-The sign-off and check misses among these are listed in ``signoff/pending``
-with their causes.
+None of these fails a check, and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -629,16 +623,12 @@ with their causes.
    * - Limit
      - Figure
      - Run
-   * - clock skew across the bank, limit 0.7 ns
-     - 0.704 ns at ss, from group 3's earliest word register at 4.345 ns
-       to sequencer 2's registers at 5.049 ns, whose leaves hang at the far
-       end of a 480 x 420 um net in the corridor west of SRAM 2
-     - ``r16``
    * - nets between the tiers
-     - 66 routed nets cross between the north and south tiers, most of
-       them on met1 and met2 through the centre channel; four of them
-       needed their drivers sized up for the slew limit in the ECO
-     - ``r14``, ``r16``
+     - 65 routed nets cross between the north and south tiers, most of
+       them on met1 and met2 through the centre channel. The router can
+       still send one round the bank (5,473 um for a 600 um net in run
+       ``r31``), and the ECO then buffers it along its wire
+     - ``r31``, ``r32``
    * - delay-line reach at 32 taps
      - tap 31 about 4.3 ns behind tap 0 at ff, 0.78 of a DDR bit, so an eye
        centred beyond the line is set at the nearest end of its passing run

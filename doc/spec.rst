@@ -735,8 +735,17 @@ clock trunks and the roots of the trees, become special nets there, whose
 shapes the router keeps as they are, and every other net keeps its wires,
 since the global router makes guides only for unrouted nets. Where a
 violation stays after twelve passes, the nets named in it and the signal
-nets within a micron of it (two in a second attempt, and so on) are routed
-afresh in a new attempt from the DEF. ``eco_splice.py`` then puts the
+nets within a micron of it (two in a second attempt, three from the third)
+are routed afresh in a new attempt. An attempt whose own route ends with
+violations writes its wires to a progress DEF, and the next one routes only
+those nets on it. After a violation in a diode round the next attempt
+starts from the same DEF as the one before, with all of that attempt's nets
+and the new ones, because the diodes and the cells that they pushed aside
+gave shorts between wires that no attempt had routed (trial ``e31``). When
+every attempt started from the ECO's DEF with all earlier nets, the first
+slow step of run ``r31`` grew from 32 to 257 nets in eight attempts and was
+dropped. A step that is not routed in ten attempts is dropped, and the ECO
+goes on without that kind of step. ``eco_splice.py`` then puts the
 special nets back as plain nets, with their rule, and ``eco_load.tcl``
 reads the database from that DEF. The antenna repair in the scratch session
 also strips the wires of nets that it gives no diode, and the router left
@@ -767,7 +776,18 @@ reroutes the ruled trunk nets. A leaf whose sinks see more than 0.35 ns of
 clock slew at ss on the flow's extraction hands its sinks beyond 100 um to
 a buffer of the same size beside it, which then drives the long wire. The
 slow step also buffers an SRAM output that is over its capacitance limit at
-the pin, which the electrical repair leaves as it is.
+the pin, which the electrical repair leaves as it is. It measures each SRAM
+output's load itself and buffers those over 26.2 fF, 5% under the
+Liberty's 27.56 fF, because the flow's timer passed SRAM 3's ``dout0[14]``
+at 28.55 fF, which sign-off failed (trial ``e31c``).
+
+A signal net whose driver is already the largest buffer and whose far pins
+are still over the slew limit gets buffers along its routed wire in the
+clock step, one halfway, or a chain at equal spacing where the wire is
+longer than 3,000 um. In run ``r31`` a 600 um net from the centre channel
+to the north tier was routed 5,473 um round the bank's east edge, mostly
+on met1, and took 5.99 ns at its far pin. One buffer halfway left 1.68 ns,
+and a chain of three took it under the limit.
 
 The leaf pads lift the top's registers but not ``word_clk_out``, so the
 bank's clock step also aims the forwarded edge 0.2 ns after the later of two

@@ -98,3 +98,7 @@ e29,9ab2c22,iob_bank,"trial: bank ECO at 8 threads on r28's bank route, sign-off
 e30,7dd03db,iob_bank,trial: bank ECO at 8 threads on r28's bank route; not at sign-off when recorded,,,,,,,"SRAM 3's clock pin and the dummy load clkload116 moved to a copy of clkbuf_4_15_0_word_south_quarter3_clk on its input net: its nine registers at 0.105 ns of clock slew at ss after the first clock step (0.285 ns in e29), SRAM 3's pins at 4.650 and 4.766 ns, core_rdata[9] at 0.101 ns; the first slow step's route grew from 18 to 203 nets over five attempts"
 r31,01315a5,both,make signoff from a clean clone,-0.163,-0.284,0.046,0,0,224790,"group SIGNOFF PASS (setup +0.054 ns ss, hold +0.084 ns ff, the figures of r24); bank SIGNOFF FAIL on slack (setup -0.163 ns at ss, pad_i[7] to u_group0/pad_i[7], 5 endpoints), electrical (156 slew pins at ss, worst ANTENNA_1503/DIODE 1.706 ns on the net of place7917/A, routed 5,473 um round the bank's east edge; SRAM 3's dout0[14] at 28.77 fF), record (the setup figure) and clocks (only because the pending clock-slew row has nothing failing under it); the ECO's first slow step was dropped after its route grew from 32 to 257 nets in eight attempts, so no slow step ran; flat FAIL (func setup -0.008 ns at ss, a pad path); clock report PASS (skew 0.591 ns ss, 0.244 ns ff; I/O registers within 0.129 ns of T; word_clk_out 0.263 and 0.090 ns after the fabric mean); the other own checks pass"
 e31,301c0de,iob_bank,trial: bank ECO at 8 threads on r31's bank route; stopped once its clock step had been dropped,,,,,,,"the clock step put three buffers along the 5,473 um net of wire12431; on the progress DEF the clock step's route went back and forth between two sets of about 33 nets (15 shorts after each DEF written behind a diode round), was dropped after ten attempts, and the ECO went on without clock steps"
+e31b,a8da5bd,iob_bank,"trial: bank ECO at 8 threads on r31's bank route, to the second round's fast step",,,,,,,"first clock step routed in five attempts (37, 38, 17, 38, 57 nets), first slow step in two (30, 9); place7917/A no longer over the slew limit after the chain of three buffers; after the first slow step setup -0.104 ns at ss (pad_i[54] to u_group3/pad_i[6], its port buffer and a buf_6 not merged because of an antenna diode between them) and one slew pin at 0.75 ns"
+e31c,fd4552f,iob_bank,"trial: bank ECO slow steps at 8 threads from e31b's first fast step, finish and bank sign-off",0.032,0.000,0.063,,0,,"place9688 merged into pad_i[54]'s port buffer; every later step routed in one attempt; flow at 6_final: setup +0.032 ns ss, hold +0.063 ns ff, no slew pin; bank SIGNOFF FAIL on electrical (u_eye_ram3 dout0[14] 28.55 fF against 27.56 fF) and on the two pending rows with nothing failing under them; slack, antenna, routing, ir and clocks pass"
+e32,168f978,iob_bank,"trial: bank ECO slow steps at 8 threads from e31b's first fast step, finish and bank sign-off",0.032,0.000,0.066,,0,,"four SRAM outputs over 26.2 fF buffered (u_eye_ram3 dout0[14] at 28.55 fF among them); first slow step routed in two attempts (39 and 28 nets), every later step in one; bank sign-off passes every check but electrical and clocks, which fail only on their pending rows; its 5_eco.odb is the one r32 built"
+r32,168f978,both,"make signoff from a clean clone at 301c0de, brought to fd4552f during the bank's route and to 168f978 during the first clock step of its ECO",0.032,0.000,0.046,0,0,224910,"group SIGNOFF PASS (setup +0.054 ns ss, hold +0.084 ns ff); bank SIGNOFF PASS (setup +0.032 ns ss at pad_i[10], hold +0.046 ns at ff in shift at word_clk_out; no slew or capacitance pin over); flat PASS (setup +0.024 ns ss, hold +0.066 ns ff, both modes); clock report PASS (insertion at most 5.007 ns, skew 0.561 ns ss and 0.242 ns ff, I/O registers within 0.105 ns of T, word_clk_out 0.262 and 0.090 ns after the fabric mean); every own check passes; hand-off SDCs within 0.005 ns of the flow; then signoff --record and --release at both levels at cdeea13"
