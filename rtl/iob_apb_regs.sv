@@ -58,13 +58,15 @@ module iob_apb_regs (
   logic [GROUPS-1:0] busy_seen;
   logic [GROUPS-1:0] done_seen;
 
-  // Calibration state synchronizers
+  // Calibration state synchronizers. They have no reset, because presetn
+  // leaves calibration running and STATUS must show it in the first cycle
+  // after presetn.
   for (genvar k = 0; k < GROUPS; k++) begin : g_status_sync
     iob_sync #(
       .RESET_VALUE(1'b0)
     ) u_busy_sync (
       .clk(pclk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .d(cal_busy[k]),
       .q(busy_seen[k])
     );
@@ -73,7 +75,7 @@ module iob_apb_regs (
       .RESET_VALUE(1'b0)
     ) u_done_sync (
       .clk(pclk),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .d(cal_done[k]),
       .q(done_seen[k])
     );

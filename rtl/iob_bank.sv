@@ -120,6 +120,7 @@ module iob_bank (
   logic [GROUPS-1:0][3:0]               cal_tap_pin;
   logic [GROUPS-1:0][TAP_BITS-1:0]      cal_tap;
   logic [GROUPS-1:0]                    cal_err_clear;
+  logic [GROUPS-1:0]                    cal_err_hold;
   logic [GROUPS-1:0][1:0]               cal_err_sel;
   logic [GROUPS-1:0][31:0]              cal_err_word;
   logic [GROUPS-1:0]                    ram_enable;
@@ -131,8 +132,12 @@ module iob_bank (
   // The top's own chains are stitched in the layout.
   assign scan_out[BANK_CHAINS-1:GROUPS*GROUP_CHAINS] = '0;
 
-  // Resets
-  iob_reset_sync u_edge_reset_sync (
+  // Resets. The core reset is released two edges after its synchronizer,
+  // so the word-clock pulses that the divider still holds when edge_rst_n is
+  // asserted all come while the core is in reset.
+  iob_reset_sync #(
+    .STAGES(4)
+  ) u_edge_reset_sync (
     .clk(edge_clk),
     .rst_n(edge_rst_n),
     .test_mode(test_mode),
@@ -287,6 +292,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[0]),
     .cal_tap(cal_tap[0]),
     .cal_err_clear(cal_err_clear[0]),
+    .cal_err_hold(cal_err_hold[0]),
     .cal_err_sel(cal_err_sel[0]),
     .cal_err_word(cal_err_word[0]),
     .fab_rx_data(group_rx_data[0*GROUP_WORDS +: GROUP_WORDS]),
@@ -327,6 +333,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[0]),
     .cal_tap(cal_tap[0]),
     .cal_err_clear(cal_err_clear[0]),
+    .cal_err_hold(cal_err_hold[0]),
     .cal_err_sel(cal_err_sel[0]),
     .cal_err_word(cal_err_word[0]),
     .ram_enable(ram_enable[0]),
@@ -365,6 +372,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[1]),
     .cal_tap(cal_tap[1]),
     .cal_err_clear(cal_err_clear[1]),
+    .cal_err_hold(cal_err_hold[1]),
     .cal_err_sel(cal_err_sel[1]),
     .cal_err_word(cal_err_word[1]),
     .fab_rx_data(group_rx_data[1*GROUP_WORDS +: GROUP_WORDS]),
@@ -405,6 +413,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[1]),
     .cal_tap(cal_tap[1]),
     .cal_err_clear(cal_err_clear[1]),
+    .cal_err_hold(cal_err_hold[1]),
     .cal_err_sel(cal_err_sel[1]),
     .cal_err_word(cal_err_word[1]),
     .ram_enable(ram_enable[1]),
@@ -443,6 +452,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[2]),
     .cal_tap(cal_tap[2]),
     .cal_err_clear(cal_err_clear[2]),
+    .cal_err_hold(cal_err_hold[2]),
     .cal_err_sel(cal_err_sel[2]),
     .cal_err_word(cal_err_word[2]),
     .fab_rx_data(group_rx_data[2*GROUP_WORDS +: GROUP_WORDS]),
@@ -483,6 +493,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[2]),
     .cal_tap(cal_tap[2]),
     .cal_err_clear(cal_err_clear[2]),
+    .cal_err_hold(cal_err_hold[2]),
     .cal_err_sel(cal_err_sel[2]),
     .cal_err_word(cal_err_word[2]),
     .ram_enable(ram_enable[2]),
@@ -521,6 +532,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[3]),
     .cal_tap(cal_tap[3]),
     .cal_err_clear(cal_err_clear[3]),
+    .cal_err_hold(cal_err_hold[3]),
     .cal_err_sel(cal_err_sel[3]),
     .cal_err_word(cal_err_word[3]),
     .fab_rx_data(group_rx_data[3*GROUP_WORDS +: GROUP_WORDS]),
@@ -561,6 +573,7 @@ module iob_bank (
     .cal_tap_pin(cal_tap_pin[3]),
     .cal_tap(cal_tap[3]),
     .cal_err_clear(cal_err_clear[3]),
+    .cal_err_hold(cal_err_hold[3]),
     .cal_err_sel(cal_err_sel[3]),
     .cal_err_word(cal_err_word[3]),
     .ram_enable(ram_enable[3]),

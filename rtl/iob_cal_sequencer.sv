@@ -1,9 +1,9 @@
 // Calibration sequencer of one group. For every tap we load it into all 16
-// receive taps, wait the settle time, clear the error counters, dwell, and
-// store the 16 saturated counts as four eye-map words at address 4t+q. The
-// map is then read back one quarter q at a time, four run trackers keep the
-// widest passing run of pins 4q to 4q+3 (the lowest run wins a tie), and
-// each pin is loaded with the centre of its run.
+// receive taps, wait the settle time, clear the error counters, dwell, hold
+// them, and store the 16 saturated counts as four eye-map words at address
+// 4t+q. The map is then read back one quarter q at a time, four run trackers
+// keep the widest passing run of pins 4q to 4q+3 (the lowest run wins a tie),
+// and each pin is loaded with the centre of its run.
 module iob_cal_sequencer (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -24,6 +24,7 @@ module iob_cal_sequencer (
   output logic [3:0]                         cal_tap_pin,
   output logic [iob_pkg::TAP_BITS-1:0]       cal_tap,
   output logic                               cal_err_clear,
+  output logic                               cal_err_hold,
   output logic [1:0]                         cal_err_sel,
   input  logic [31:0]                        cal_err_word,
 
@@ -53,7 +54,7 @@ module iob_cal_sequencer (
   logic [TAP_BITS-1:0] tap;
   logic [2:0]          step;
   logic [1:0]          quarter;
-  logic [15:0]         wait_count;
+  logic [16:0]         wait_count;
   logic [7:0]          settle_cycles;
   logic [15:0]         dwell_cycles;
   logic [7:0]          pass_limit;
@@ -100,6 +101,7 @@ module iob_cal_sequencer (
       cal_tap_pin <= '0;
       cal_tap <= '0;
       cal_err_clear <= 1'b0;
+      cal_err_hold <= 1'b0;
       cal_err_sel <= '0;
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
@@ -124,29 +126,34 @@ module iob_cal_sequencer (
             cal_tap_wr <= 1'b1;
             cal_tap_all <= 1'b1;
             cal_tap <= '0;
-            wait_count <= (settle == '0) ? 16'd1 : {8'd0, settle};
+            wait_count <= (settle == '0) ? 17'd1 : {9'd0, settle};
             state <= SETTLE;
           end
         end
 
         // Tap loaded at the next edge, clear after settle_cycles
         SETTLE: begin
-          if (wait_count == 16'd1) begin
+          if (wait_count == 17'd1) begin
             cal_err_clear <= 1'b1;
-            wait_count <= dwell_cycles;
+            cal_err_hold <= 1'b0;
+            wait_count <= {1'b0, dwell_cycles} + 17'd2;
             state <= DWELL;
           end else begin
-            wait_count <= wait_count - 16'd1;
+            wait_count <= wait_count - 17'd1;
           end
         end
 
+        // The checker adds a word to its counter two word edges after the
+        // word is complete, so the hold comes dwell + 2 edges after the
+        // clear. All four quarters are then read from the same dwell words.
         DWELL: begin
-          if (wait_count == 16'd1) begin
+          if (wait_count == 17'd1) begin
+            cal_err_hold <= 1'b1;
             cal_err_sel <= '0;
             step <= '0;
             state <= STORE;
           end else begin
-            wait_count <= wait_count - 16'd1;
+            wait_count <= wait_count - 17'd1;
           end
         end
 
@@ -160,13 +167,14 @@ module iob_cal_sequencer (
               quarter <= '0;
               issue_done <= 1'b0;
               tracker_clear <= 1'b1;
+              cal_err_hold <= 1'b0;
               state <= SCAN;
             end else begin
               tap <= tap + 1'b1;
               cal_tap_wr <= 1'b1;
               cal_tap_all <= 1'b1;
               cal_tap <= tap + 1'b1;
-              wait_count <= {8'd0, settle_cycles};
+              wait_count <= {9'd0, settle_cycles};
               state <= SETTLE;
             end
           end else begin

@@ -1,9 +1,11 @@
 // Bridge from the APB side (pclk) to the core registers on the top's word
 // clock. Every access is a four-phase request and acknowledge, with address,
 // data and direction held in flops that have a load enable and no reset. The
-// APB side gives up its request while the core is in reset. After presetn it
-// holds new accesses until the core has echoed a drain request, which the
-// core does only once it sees its own request and acknowledge low.
+// APB side gives up its request when it sees the core in reset. After presetn
+// or a core reset it holds new accesses until the core has echoed a drain
+// request, which the core does only once it sees its own request and
+// acknowledge low. The core takes no request that was already up when it
+// left reset.
 module iob_config_sync (
   // APB side
   input  logic        pclk,
@@ -34,12 +36,14 @@ module iob_config_sync (
   logic        drain_req;
   logic        ack_seen;
   logic        drain_ack_seen;
+  logic        core_alive;
   logic        core_ready;
   logic        draining;
   logic        launch;
 
   // Core side
   logic        req_seen;
+  logic        req_armed;
   logic        drain_req_seen;
   logic        ack;
   logic        drain_ack;
@@ -47,14 +51,24 @@ module iob_config_sync (
   logic        response_error;
   logic [31:0] response_data;
 
-  // Core reset state on pclk, asserted at once and released through two
-  // flops. It is reset by the core reset only, so presetn leaves it alone.
+  // Core reset state on pclk. The core reset clears core_alive at once and
+  // holds it low until the first pclk edge after the release, so even a
+  // short reset is seen. Only the synchronizer samples it, so every APB-side
+  // decision takes the reset at the same pclk edge.
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
   iob_sync #(
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_core_ready_sync (
     .clk(pclk),
-    .rst_n(core_rst_n),
-    .d(1'b1),
+    .rst_n(apb_rst_n),
+    .d(core_alive),
     .q(core_ready)
   );
 
@@ -90,7 +104,9 @@ module iob_config_sync (
       req <= 1'b0;
       drain_req <= 1'b1;
     end else begin
-      if (drain_req && drain_ack_seen) begin
+      if (!core_ready) begin
+        drain_req <= 1'b1;
+      end else if (drain_req && drain_ack_seen) begin
         drain_req <= 1'b0;
       end
       if (launch) begin
@@ -110,9 +126,10 @@ module iob_config_sync (
     end
   end
 
-  // Core side
+  // Core side. The request synchronizer resets to 1, so a request that was
+  // up at the core reset is not taken before it has been seen low.
   iob_sync #(
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_req_sync (
     .clk(word_clk),
     .rst_n(core_rst_n),
@@ -132,12 +149,16 @@ module iob_config_sync (
   always_ff @(posedge word_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       access_valid <= 1'b0;
+      req_armed <= 1'b0;
       pending <= 1'b0;
       ack <= 1'b0;
       drain_ack <= 1'b0;
     end else begin
       access_valid <= 1'b0;
-      if (req_seen && !ack && !pending) begin
+      if (!req_seen) begin
+        req_armed <= 1'b1;
+      end
+      if (req_seen && req_armed && !ack && !pending) begin
         access_valid <= 1'b1;
         pending <= 1'b1;
       end

@@ -254,7 +254,7 @@ module iob_core_regs (
             end
             if (hit_eye_addr) begin
               eye_group <= wdata[13:12];
-              eye_word <= wdata[8:0];
+              eye_word <= 9'(wdata[EYE_ADDR_BITS-1:0]);
             end
             if (hit_rx_tap || hit_tx_tap) begin
               cfg_tap_wr[group] <= 1'b1;

@@ -21,6 +21,7 @@ module iob_group (
   input  logic [3:0]                                            cal_tap_pin,
   input  logic [iob_pkg::TAP_BITS-1:0]                          cal_tap,
   input  logic                                                  cal_err_clear,
+  input  logic                                                  cal_err_hold,
   input  logic [1:0]                                            cal_err_sel,
   output logic [31:0]                                           cal_err_word,
 
@@ -136,6 +137,7 @@ module iob_group (
       .cfg_tx_write(cfg_tx_write[p]),
       .cfg_tap(cfg_tap),
       .err_clear(err_clear[p]),
+      .err_hold(cal_err_hold),
       .rx_tap(rx_tap[p]),
       .tx_tap(tx_tap[p]),
       .slip(slip[p]),

@@ -31,6 +31,7 @@ module iob_pin (
   input  logic                                cfg_tx_write,
   input  logic [iob_pkg::TAP_BITS-1:0]        cfg_tap,
   input  logic                                err_clear,
+  input  logic                                err_hold,
   output logic [iob_pkg::TAP_BITS-1:0]        rx_tap,
   output logic [iob_pkg::TAP_BITS-1:0]        tx_tap,
   output logic [3:0]                          slip,
@@ -84,6 +85,7 @@ module iob_pin (
     .ratio(ratio),
     .aligned(aligned),
     .clear(err_clear),
+    .hold(err_hold),
     .errors(errors)
   );
 

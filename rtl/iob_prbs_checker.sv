@@ -1,13 +1,15 @@
 // PRBS-7 checker of the aligned receive word. Each bit is predicted from the
 // seven bits before it in wire order, taken across word boundaries, and a
 // bit that ends a run of seven zeros is also an error. The error count of a
-// word and the saturating counter are one register stage each.
+// word and the saturating counter are one register stage each, and a hold
+// freezes both while the calibration sequencer reads them out.
 module iob_prbs_checker (
   input  logic                           word_clk,
   input  logic                           core_rst_n,
   input  logic [3:0]                     ratio,
   input  logic [iob_pkg::WORD_BITS-1:0]  aligned,
   input  logic                           clear,
+  input  logic                           hold,
   output logic [15:0]                    errors
 );
 
@@ -65,7 +67,7 @@ module iob_prbs_checker (
     end else if (clear) begin
       count <= '0;
       errors <= '0;
-    end else begin
+    end else if (!hold) begin
       count <= word_count;
       errors <= sum[16] ? 16'hFFFF : sum[15:0];
     end

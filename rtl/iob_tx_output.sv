@@ -1,7 +1,7 @@
 // Transmit pad registers. In DDR the pad value is the XOR of a rising-edge
 // and a falling-edge register, each loaded so that the XOR shows its own bit,
 // which keeps the clock out of the data path. In SDR the falling-edge
-// register stays at 0.
+// register holds its value, so the rising-edge register alone sets the pad.
 module iob_tx_output (
   input  logic edge_clk,
   input  logic core_rst_n,
@@ -44,9 +44,6 @@ module iob_tx_output (
     end else if (ddr) begin
       data_fall <= data_odd ^ data_rise;
       t_fall <= t_odd ^ t_rise;
-    end else begin
-      data_fall <= 1'b0;
-      t_fall <= 1'b0;
     end
   end
 

@@ -39,7 +39,7 @@ SIGNAL_UNITS = {
 UNIT_OF_SIGNAL = {signal: (unit, 0) for unit, signals in SIGNAL_UNITS.items() for signal in signals}
 UNIT_OF_SIGNAL.update({signal: ("u_cal_seq", width) for signal, width in (
     ("cal_busy", 1), ("cal_done", 1), ("cal_failed", 1), ("cal_active", 1), ("cal_tap_wr", 1), ("cal_tap_all", 1),
-    ("cal_tap_pin", 4), ("cal_tap", 7), ("cal_err_clear", 1), ("cal_err_sel", 2), ("ram_enable", 1),
+    ("cal_tap_pin", 4), ("cal_tap", 7), ("cal_err_clear", 1), ("cal_err_hold", 1), ("cal_err_sel", 2), ("ram_enable", 1),
     ("ram_write", 1), ("ram_addr", 8), ("ram_wdata", 32))})
 
 # Classes in the order of the summary

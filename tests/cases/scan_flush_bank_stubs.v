@@ -17,6 +17,7 @@ module iob_group (
   input  [3:0]   cal_tap_pin,
   input  [6:0]   cal_tap,
   input          cal_err_clear,
+  input          cal_err_hold,
   input  [1:0]   cal_err_sel,
   output [31:0]  cal_err_word,
   output [159:0] fab_rx_data,

@@ -35,6 +35,7 @@ module scan_flush_tb;
     .cal_tap_pin('0),
     .cal_tap('0),
     .cal_err_clear(1'b0),
+    .cal_err_hold(1'b0),
     .cal_err_sel('0),
     .fab_tx_data('0),
     .fab_tx_t('0),
