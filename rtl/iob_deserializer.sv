@@ -13,7 +13,6 @@ module iob_deserializer (
   input  logic                                rise_bit,
   input  logic                                fall_bit,
   output logic [iob_pkg::WORD_BITS-1:0]       aligned,
-  output logic [iob_pkg::WORD_BITS-1:0]       fabric_word,
   output logic [3:0]                          slip
 );
 
@@ -61,14 +60,12 @@ module iob_deserializer (
     end
   end
 
-  // Completed word, then the fabric register
+  // Completed word, to the checker and the fabric
   always_ff @(posedge word_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       aligned <= '0;
-      fabric_word <= '0;
     end else begin
       aligned <= window;
-      fabric_word <= aligned;
     end
   end
 

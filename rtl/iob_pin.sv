@@ -75,9 +75,10 @@ module iob_pin (
     .rise_bit(rise_bit),
     .fall_bit(fall_bit),
     .aligned(aligned),
-    .fabric_word(fab_rx_data),
     .slip(slip)
   );
+
+  assign fab_rx_data = aligned;
 
   iob_prbs_checker u_checker (
     .word_clk(word_clk),
