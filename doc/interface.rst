@@ -211,7 +211,8 @@ the receive delay line, so the pad must hold it stable around that edge.
 The four bits of a tristate word cover the data bits of the transmit word:
 tristate bit ``i`` covers data bits ``floor(i R / 4)`` to
 ``floor((i+1) R / 4) - 1``. At ``R = 10`` the bits 0 to 3 cover data bits 0-1,
-2-4, 5-6 and 7-9. ``pad_t`` therefore changes only on bit boundaries. The
+2-4, 5-6 and 7-9. ``pad_t`` therefore changes only on bit boundaries. ``pad_o``
+carries its data bit also where the tristate bit releases the pin. The
 tristate signal passes through its own delay line, set by the pin's transmit
 tap, so that at the pad every tristate bit covers exactly its own data bits at
 every tap.
@@ -256,9 +257,11 @@ Slip
 ~~~~
 
 A one-word-cycle pulse on ``fab_rx_slip[p]`` (sampled at a word edge) adds 1
-to the slip of pin ``p``, wrapping from ``R - 1`` to 0. The new alignment holds
-from the word completed at the next word edge but one. A MODE write that
-changes the rate or the ratio sets every slip to 0.
+to the slip of pin ``p``, wrapping from ``R - 1`` to 0. An input held at 1 adds
+1 for every word edge that samples it. The new alignment holds from the word
+completed at the next word edge but one. A MODE write that changes the rate or
+the ratio sets every slip to 0, and a slip in the word cycle in which the write
+makes that change may be lost.
 
 PRBS-7 checker
 ~~~~~~~~~~~~~~
@@ -266,11 +269,14 @@ PRBS-7 checker
 Each pin checks its aligned receive stream against PRBS-7 (``x^7 + x^6 + 1``).
 The checker predicts each bit from the bits received before it, in wire order
 and across word boundaries: bit ``n`` is in error when it differs from
-``b[n-7] XOR b[n-6]``. A bit is also counted in error when it ends a run of
-seven zeros, because PRBS-7 holds at most six in a row and a line held low
+``b[n-7] XOR b[n-6]``. Every zero that follows six or more zeros is also
+counted in error, because PRBS-7 holds at most six in a row and a line held low
 would otherwise check as error-free. The error count is 16 bits and saturates
 at 65,535. It is cleared by a write to ``PIN_STATUS`` of the pin, by the
-calibration sequencer at each tap, and by core reset.
+calibration sequencer at each tap, and by core reset. After core reset the
+checker's history and word register hold zeros, which it checks like received
+bits. A count read soon after a core reset therefore also holds their zero-run
+errors, and a ``PIN_STATUS`` write should clear it before a measurement.
 
 Taps
 ~~~~
@@ -292,7 +298,10 @@ Tap steps
 
 A pulse on ``fab_rx_tap_step[p]`` or ``fab_tx_tap_step[p]`` for one word cycle
 moves that tap by one, up when the matching ``_up`` bit is 1, down otherwise.
-A step saturates at 0 and at ``TAPS - 1``.
+A step that the fabric launches just after word edge ``W0`` is sampled at
+``W1`` and moves the tap, and with it the line's delay, at ``W2``. An input
+held at 1 moves the tap once for every word edge that samples it. A step
+saturates at 0 and at ``TAPS - 1``.
 
 Where requests meet on one tap register in one word cycle, one wins:
 
@@ -366,7 +375,7 @@ listed read 0 and ignore writes.
      - STATUS
      - APB
      - RO
-     - ``[0]`` core in reset, ``[7:4]`` calibration busy per group, ``[11:8]`` done per group
+     - ``[0]`` core in reset, ``[7:4]`` calibration busy per group, ``[11:8]`` done per group. Busy and done pass separate synchronizers, so at a start or at the end of a sweep one read can show both or neither. CAL_STATUS gives the pair together.
    * - 0x010
      - MODE
      - core
@@ -418,10 +427,11 @@ PSLVERR and changes nothing. So does a tap write of ``TAPS`` or more, a write
 with ``apb_pstrb`` other than ``4'b1111``, any access to an unlisted address,
 and a write to a read-only register. A dwell of 0 is taken as 1 and a settle
 time of 0 as 1; the registers read back what was written. A sequencer takes
-the threshold, dwell and settle time when it starts. A MODE write that changes
-the rate or the ratio restarts the word divider, so the words in flight during
-it are lost; latency holds again from the third word edge after it. A MODE
-write of the same values loses nothing.
+the threshold, dwell and settle time when it starts, and a start takes the
+threshold and dwell of the CAL_CTRL write that carries it. A MODE write that
+changes the rate or the ratio restarts the word divider, so the words in flight
+during it are lost; latency holds again from the third word edge after the
+write completes on APB. A MODE write of the same values loses nothing.
 
 EYE_ADDR's word address is cut to the macro's address width. Words above
 ``4 x TAPS - 1`` read whatever the SRAM holds. ``apb_pstrb`` is not checked on
@@ -461,7 +471,7 @@ Where accesses meet
    * - core-side access while the core is in reset
      - PSLVERR, data 0, nothing changes
    * - core-side access pending when ``edge_rst_n`` is asserted
-     - ends with PSLVERR; a write may or may not have reached the core before the reset, which then clears it
+     - ends with PSLVERR; a write may or may not have reached the core before the reset, which then clears it. An access is pending until ``apb_pready`` rises, and one whose ``apb_pready`` is already high ends with its own response.
    * - access pending when ``presetn`` is asserted
      - the access is abandoned; the core completes or drops the old request, see `Resets`_
 
@@ -474,7 +484,7 @@ Resets
    * - Reset asserted alone
      - What happens
    * - ``edge_rst_n``
-     - Every core register takes its reset value: taps 0, slips 0, error counts 0, MODE to DDR ratio 10, calibration aborted. The word divider stops synchronously, so after at most two more pulses in the first three edge-clock cycles ``word_clk`` and ``word_clk_out`` stay low. ``pad_o`` is 0, ``pad_t`` is 1 and ``fab_rx_data`` is 0. The fabric ports take no words. Core-side APB accesses end with PSLVERR; APB-side registers work as usual. The SRAMs keep their contents.
+     - Every core register takes its reset value: taps 0, slips 0, error counts 0, MODE to DDR ratio 10, calibration aborted. The word divider stops synchronously, so after at most two more pulses in the first three edge-clock cycles ``word_clk`` and ``word_clk_out`` stay low. At power-up with ``edge_rst_n`` asserted they can pulse on each of the first three rising edges of ``edge_clk``. ``pad_o`` is 0, ``pad_t`` is 1 and ``fab_rx_data`` is 0. The fabric ports take no words. Core-side APB accesses end with PSLVERR; APB-side registers work as usual. The SRAMs keep their contents.
    * - ``presetn``
      - The APB side returns to idle and SCRATCH to 0. The core keeps its configuration and traffic goes on. A core-side request that was pending is completed or dropped by the core. Until a round trip through the core's synchronizers shows that the old request and acknowledge are both low, new core-side accesses wait with ``apb_pready`` low; they then proceed as usual.
 
@@ -485,10 +495,11 @@ receive words after it.
 
 After ``edge_rst_n`` is released the core leaves reset on one edge-clock edge
 in every group, so every pin has the same latency. The first word edge comes
-within ``N + 4`` edge-clock cycles. STATUS bit 0 reads 1 until the release has
-passed the APB side's synchronizer; a core-side access that starts before then
-ends with PSLVERR. An access in the first ``pclk`` cycle after ``presetn`` is
-released is accepted and answered as above.
+within ``N + 4`` edge-clock cycles and takes the words on ``fab_tx_data`` and
+``fab_tx_t``. STATUS bit 0 reads 1 until the release has passed the APB side's
+synchronizer; a core-side access that starts before then ends with PSLVERR. An
+access in the first ``pclk`` cycle after ``presetn`` is released is accepted
+and answered as above.
 
 Test mode
 ---------
