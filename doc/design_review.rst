@@ -58,8 +58,8 @@ the word open.
      - high
      - The group's input register is also the serializer's word register,
        and the shift register loads on the edge-clock edge before a word
-       edge, so bit 0 leaves on a word edge at every ratio. Latencies are
-       counted in word edges.
+       edge, so bit 0 leaves on a word edge at every ratio and transmit
+       latency is 3 word cycles everywhere. Receive is settled by R7.
      - Bench run ``latency`` (DDR 4, SDR 10, SDR 4, DDR 10) and every other
        run print 3 cycles each way; ``signoff --only bench`` passes with the
        same figure in every run (run ``bench1``)
@@ -109,9 +109,14 @@ the word open.
        word cycle, so pins with different slips report latencies a cycle
        apart.
      - medium
-     - Receive latency counts from the word edge at which the aligned word is
-       complete, and the window is taken from the freshest bits, so slips 0
-       to R-1 complete at the same word edge.
+     - The window is taken from the freshest bits, so slips 0 to R-1
+       complete at the same word edge and every pin delivers its word at the
+       same fabric edge. Counted from the last bit captured, as the
+       requirements define it, receive latency is 2 + (2 + s)/R word cycles
+       in SDR and 2 + (3 + s)/R in DDR, 2.20 to 3.50, within the bound of 4
+       but not the same on every pin and ratio. Only a per-pin FIFO could
+       equalize it, which the requirements rule out, so the spread stands as
+       a listed miss.
      - Bench run ``slip``: slips 0, 1, R/2 and R-1 at DDR 4, DDR 10 and
        SDR 10, latency unchanged (run ``bench1``)
    * - R8

@@ -382,8 +382,9 @@ in full under Resets.
        The fabric ports take no words, and ``word_clk`` and
        ``word_clk_out`` stop low within three edge-clock cycles while
        ``edge_clk`` runs. APB-side registers work, and core-side accesses end
-       with PSLVERR. The SRAMs keep their contents. The first word edge after
-       the release comes within ``N + 4`` edge-clock cycles.
+       with PSLVERR. The SRAMs keep their contents. The core leaves reset on
+       the fourth rising edge of ``edge_clk`` after the release and the first
+       word edge comes five edge-clock cycles later.
    * - ``presetn``
      - The APB side returns to idle and SCRATCH to 0. The core keeps its
        configuration and traffic goes on. New core-side accesses wait with

@@ -212,7 +212,8 @@ The four bits of a tristate word cover the data bits of the transmit word:
 tristate bit ``i`` covers data bits ``floor(i R / 4)`` to
 ``floor((i+1) R / 4) - 1``. At ``R = 10`` the bits 0 to 3 cover data bits 0-1,
 2-4, 5-6 and 7-9. ``pad_t`` therefore changes only on bit boundaries. ``pad_o``
-carries its data bit also where the tristate bit releases the pin. The
+carries its data bit also where the tristate bit releases the pin. A pin that
+the fabric releases in every word stays released through a MODE write. The
 tristate signal passes through its own delay line, set by the pin's transmit
 tap, so that at the pad every tristate bit covers exactly its own data bits at
 every tap.
@@ -220,19 +221,29 @@ every tap.
 Latency
 -------
 
-Both latencies are counted in word edges and are the same for every pin, rate,
-ratio, tap setting and slip.
+Receive latency runs from the edge-clock edge that captures the last bit of a
+word at the pad register to the word edge at which the fabric takes the word.
+Transmit latency runs from the word edge at which the fabric launches a word to
+the edge-clock edge at which its first bit leaves the output register. Both
+are given in word cycles.
 
-Receive latency is 3. A receive word is *complete* at the word edge ``W0``
-at which the deserializer takes it (see the window below). It is driven on
-``fab_rx_data`` from just after word edge ``W2`` until just after ``W3``, so
-the fabric takes it with ``word_clk_out`` at ``W3``.
+A receive word is *complete* at the word edge ``W0`` at which the deserializer
+takes it (see the window below). It is driven on ``fab_rx_data`` from just
+after word edge ``W1`` until just after ``W2``, so the fabric takes it with
+``word_clk_out`` at ``W2``. Its last bit was captured ``2 + s`` edge-clock
+cycles before ``W0`` in SDR and ``1.5 + s / 2`` in DDR, where ``s`` is the
+pin's slip. The receive latency is therefore ``2 + (2 + s) / R`` word cycles in
+SDR and ``2 + (3 + s) / R`` in DDR. It depends on the ratio and the slip and
+lies between 2.20 (SDR ratio 10, slip 0) and 3.50 (DDR ratio 4, slip 3). Every
+slip completes its word at the same word edge, so every pin of the bank
+delivers its word at ``W2`` whatever its slip.
 
-Transmit latency is 3. The fabric launches a word on ``fab_tx_data`` (and its
-``fab_tx_t``) just after word edge ``W0``, and the bank samples it at ``W1``.
-Bit 0 of that word leaves the output register just after ``W3`` and reaches
-``pad_o`` after the transmit delay line, which at tap 0 is a single pair of
-cells. In DDR bit 1 follows the falling edge after ``W3``, and so on.
+Transmit latency is 3 word cycles at every pin, rate, ratio and tap setting.
+The fabric launches a word on ``fab_tx_data`` (and its ``fab_tx_t``) just after
+word edge ``W0``, and the bank samples it at ``W1``. Bit 0 of that word leaves
+the output register just after ``W3`` and reaches ``pad_o`` after the transmit
+delay line, which at tap 0 is a single pair of cells. In DDR bit 1 follows the
+falling edge after ``W3``, and so on.
 
 The receive window is fixed to the word edge. With slip 0 the word complete
 at ``W0`` holds the ``R`` most recent bits that have reached the deserializer
@@ -334,6 +345,11 @@ group ``k``. For each tap ``t`` from 0 to ``TAPS - 1`` the sequencer
 5. writes the 16 error counts, each saturated to 8 bits, as four words at
    addresses ``4t + q`` (``q`` = 0 to 3). Word ``4t + q`` holds pins
    ``4q`` to ``4q+3`` of the group, pin ``4q`` in bits ``[7:0]``.
+
+Every one of the 16 counts covers the same ``dwell`` words: the word complete
+at the word edge at which the group takes the clear, and the ``dwell - 1``
+words after it. At ratio 4, for example, a pin held high fails 4 bits a word,
+so at dwell 1 every byte of the map reads 4.
 
 It then reads the map back and, for each pin, finds the longest run of
 consecutive taps whose count is at or below ``CAL_CTRL.threshold``. Of runs of
@@ -471,7 +487,7 @@ Where accesses meet
    * - core-side access while the core is in reset
      - PSLVERR, data 0, nothing changes
    * - core-side access pending when ``edge_rst_n`` is asserted
-     - ends with PSLVERR; a write may or may not have reached the core before the reset, which then clears it. An access is pending until ``apb_pready`` rises, and one whose ``apb_pready`` is already high ends with its own response.
+     - ends with PSLVERR; a write may or may not have reached the core before the reset, which then clears it. An access is pending until ``apb_pready`` rises, and one whose ``apb_pready`` is already high ends with its own response. The APB side sees the assertion at the second or third rising edge of ``pclk`` after it, so an access whose ``apb_pready`` rises before then can also end with its own response. Either way it ends exactly once, and a write is never performed after the reset.
    * - access pending when ``presetn`` is asserted
      - the access is abandoned; the core completes or drops the old request, see `Resets`_
 
@@ -493,13 +509,19 @@ The outputs take their reset values as soon as ``edge_rst_n`` is asserted:
 delay. Bits that were sampled while the core was in reset read 0 in the first
 receive words after it.
 
-After ``edge_rst_n`` is released the core leaves reset on one edge-clock edge
-in every group, so every pin has the same latency. The first word edge comes
-within ``N + 4`` edge-clock cycles and takes the words on ``fab_tx_data`` and
-``fab_tx_t``. STATUS bit 0 reads 1 until the release has passed the APB side's
-synchronizer; a core-side access that starts before then ends with PSLVERR. An
-access in the first ``pclk`` cycle after ``presetn`` is released is accepted
-and answered as above.
+After ``edge_rst_n`` is released the core leaves reset on the fourth rising
+edge of ``edge_clk`` (the fifth, if the release comes close to the first), in
+every group at once, so every pin has the same latency. The word-clock pulses
+that follow an assertion therefore all come while the core is still in reset.
+The first word edge comes five edge-clock cycles after the core leaves reset
+and takes the words on ``fab_tx_data`` and ``fab_tx_t``, and the word cycle
+that it starts lasts ``N`` edge-clock cycles. STATUS bit 0 reads 1 until the
+release has passed the APB side's synchronizer; a core-side access that starts
+before then ends with PSLVERR. After that, core-side accesses wait with
+``apb_pready`` low until a round trip through the core's synchronizers shows
+the old request and acknowledge both low, as after ``presetn``. An access in
+the first ``pclk`` cycle after ``presetn`` is released is accepted and answered
+as above.
 
 Test mode
 ---------
@@ -566,6 +588,11 @@ from ``edge_clk`` and ``word_phase``.
      - 1
      - south
      - clear all 16 error counts
+   * - ``cal_err_hold``
+     - in
+     - 1
+     - south
+     - while 1, all 16 error counts keep their value; a clear still acts
    * - ``cal_err_sel``
      - in
      - 2

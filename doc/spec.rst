@@ -248,22 +248,32 @@ from which it makes its word clock.
 Latency, word format and bit slip
 ---------------------------------
 
-Both latencies are 3 word edges, one less than the bound of 4, and are the
-same on every pin, rate, ratio, slip and tap. The exact definitions are in
-``doc/interface.rst``. They hold because of two choices:
+The requirements bound both latencies by 4 word cycles, receive from the last
+bit captured to the fabric edge and transmit from the fabric edge to the
+first bit out. The exact definitions are in ``doc/interface.rst``.
 
 - On transmit, the group's input register is also the serializer's word
   register, and the shift register loads on the edge-clock edge just before a
   word edge, so bit 0 always leaves the output register at a word edge
-  (``W3`` for a word the fabric launched after ``W0``). The transmit tap delay
+  (``W3`` for a word the fabric launched after ``W0``). Transmit latency is 3
+  word cycles on every pin, rate, ratio and tap. The transmit tap delay
   follows the output register and is not part of the count.
-- On receive, the count starts at the word edge at which the aligned word is
-  complete, and the window is taken from the freshest bits in the history.
-  Every slip from 0 to R-1 therefore completes at the same word edge and only
-  the bit alignment changes. Counted from the last bit captured instead, a
-  slip of 9 at DDR ratio 10 would add 50 ns, the word's last bit would be
-  66.7 ns old at the word edge, more than one 55.6 ns word cycle, and pins
-  with different slips would report latencies a cycle apart.
+- On receive, the window is taken from the freshest bits in the history, so
+  every slip from 0 to R-1 completes its word at the same word edge ``W0`` and
+  only the bit alignment changes. The group drives ``fab_rx_data`` straight
+  from the completed-word register, and the fabric register at the top takes
+  it at ``W1``, so the fabric takes the word at ``W2``. The last bit of a word
+  is captured 2 + s edge-clock cycles before ``W0`` in SDR and 1.5 + s/2 in
+  DDR, which gives a receive latency of 2 + (2 + s)/R word cycles in SDR and
+  2 + (3 + s)/R in DDR. It ranges from 2.20 (SDR ratio 10, slip 0) to 3.50
+  (DDR ratio 4, slip 3), within the bound at every ratio and slip.
+
+The receive latency cannot be the same on every pin and ratio as the
+requirements ask. The fabric takes all 64 pins at one word edge, and a slip
+of s moves the last bit of a pin's word s bits earlier, so two pins with
+different slips differ by up to (R - 1)/R word cycles. The only way to make
+them equal would be a per-pin delay of up to one word, which is the FIFO that
+the requirements rule out. Its spread over ratio and slip is listed as a miss.
 
 A pulse on ``fab_rx_slip`` moves the window one bit back in time, wrapping
 from R-1 to 0. A change of rate or ratio clears all slips.
@@ -357,9 +367,10 @@ PRBS-7 checker
 The checker tests the aligned stream against ``x^7 + x^6 + 1``. Bit ``n`` is
 predicted as ``b[n-7] XOR b[n-6]`` from the bits before it in wire order,
 across word boundaries, and only the ``R`` data bits of a word are checked.
-Per-bit flags, their count and the 16-bit saturating counter are one register
-stage each, so an error is counted three word edges after its word is
-complete. A clear also drops the errors still in those stages.
+The word's error count and the 16-bit saturating counter are one register
+stage each, so an error reaches the counter two word edges after its word is
+complete. A clear also drops the errors still in those stages, and a hold
+stops both stages.
 
 An all-zero stream satisfies the recurrence (0 XOR 0 is 0). A line held low
 would check clean at all taps, and calibration would centre it on a false
@@ -374,7 +385,11 @@ A write to ``CAL_CTRL.start[k]`` starts the sequencer of group ``k``. For
 each tap ``t`` from 0 to TAPS-1 it loads ``t`` into the receive taps of all 16
 pins, waits SETTLE word cycles, clears the error counters, dwells
 ``CAL_CTRL.dwell`` word cycles, and stores the 16 counts, each saturated to 8
-bits, as four words in port 0 of its SRAM.
+bits, as four words in port 0 of its SRAM. The group returns one of those
+words a word cycle, so the sequencer raises ``cal_err_hold`` to stop all 16
+counters first. The hold comes dwell + 2 word edges after the clear, when the
+last dwell word has reached the counters, and the four words are then read
+from the held counts. Every count therefore covers the same dwell words.
 
 .. list-table::
    :header-rows: 1
@@ -439,14 +454,24 @@ bounded delay rather than a synchronizer. An access takes two synchronizer
 stages each way plus the access itself, usually two to four word cycles plus
 four ``pclk`` cycles.
 
-The APB side learns that the core is in reset through a synchronizer that is
-set at once by the core reset and released through two ``pclk`` flops, so even
-a short pulse on ``edge_rst_n`` is seen. It then ends a pending access with
-PSLVERR and drops the request, at the first ``pclk`` edge after the core
-reset is asserted. The core cannot take that request after it leaves reset.
-Its first word edge comes several edge-clock cycles after the release, and
-its request synchronizer needs two more word edges, at least 100 ns in all,
-while the request was dropped within 40 ns of the assertion.
+The APB side learns that the core is in reset from ``core_alive``, a ``pclk``
+flop that the core reset clears at once and that returns to 1 at the first
+``pclk`` edge after the release, so even a short pulse on ``edge_rst_n`` is
+seen. Only a two-flop synchronizer samples it, and every APB-side decision
+(ending the access, its PSLVERR, dropping the request) uses the synchronizer's
+output, so all of them take the reset at the same ``pclk`` edge. An
+asynchronous clear reaching those flops directly could land inside their
+setup window and give one access two different endings, or none, which would
+hang the bus. The price is that the APB side sees the assertion two or three
+``pclk`` edges late, and an access acknowledged in that time ends with its
+own response.
+
+The request may then still be up when the core leaves reset. The core's
+request synchronizer resets to 1, and the core takes a request only after it
+has seen the request low since its reset, so it never performs an access that
+was pending at the reset. After a core reset the APB side also drains, as
+after ``presetn`` below, so that no new request can rise before the core has
+seen the old one low.
 
 ``presetn`` alone clears the request but not the core side, whose old
 acknowledge may still be high or on its way. At divide by 10, an acknowledge
@@ -479,7 +504,8 @@ full behaviour at the ports is in ``doc/interface.rst``. In short:
        traffic goes on. New core-side accesses wait for the drain above.
 
 ``edge_rst_n`` has one synchronizer at the top, asserted at once and released
-on the second edge. Its output goes to all four groups as ``core_rst_n``, a
+on the fourth edge: two synchronizer flops and two more stages. Its output
+goes to all four groups as ``core_rst_n``, a
 timed signal whose recovery and removal are checked, so all flops of the bank
 leave reset on the same edge and the latency is the same on all pins.
 ``presetn`` has a synchronizer on ``pclk``.
@@ -499,8 +525,11 @@ running fabric (through ``word_clk_out``) and to the SRAMs. With a synchronous
 clear an enable changes only just after a rising edge, while the gate's latch
 is closed, so the pulses are always full width. As a consequence the word
 clock stops two or three edge-clock cycles after ``edge_rst_n`` is asserted,
-and only while ``edge_clk`` runs. The word-domain flops are already held in
-reset by then.
+and only while ``edge_clk`` runs. The last of those pulses comes on the third
+rising edge after the assertion, and the two extra release stages keep the
+core in reset until at least the fourth, even for a short pulse. The core's
+first word edge then comes five edge-clock cycles after the release, and the
+word cycle that it starts lasts N edge-clock cycles.
 
 Floorplan
 ---------
@@ -920,7 +949,7 @@ is a blanket false path or clock group.
        clock, so held data settle before they are used.
    * - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
        from ``edge_rst_n`` and ``presetn`` to their synchronizers, and from
-       the core reset to the APB side's core-in-reset synchronizer
+       the core reset to the APB side's ``core_alive`` flop
      - func
      - Asynchronous reset inputs. The synchronizers handle the release.
 

@@ -51,8 +51,8 @@ reason = "held on the edge clock while the acknowledge is high, and taken on pcl
 [[crossing]]
 scheme = "reset"
 from = ["edge_rst_n"]
-to = ["u_edge_reset_sync.released", "u_edge_reset_sync.u_sync.meta"]
-reason = "edge-clock reset, asserted at once and released through its own synchronizer"
+to = ["u_edge_reset_sync.released", "u_edge_reset_sync.u_sync.meta", "u_edge_reset_sync.stage[2]", "u_edge_reset_sync.stage[3]"]
+reason = "edge-clock reset, asserted at once and released through its own synchronizer and two more stages, so the word-clock pulses already in the divider come while the core is in reset"
 
 [[crossing]]
 scheme = "reset"
@@ -62,9 +62,14 @@ reason = "APB reset, asserted at once and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_edge_reset_sync.released"]
-to = ["u_config_sync.core_ready", "u_config_sync.u_core_ready_sync.meta"]
-reason = "the core's reset state reaches pclk through a synchronizer that the core reset clears, so the APB side sees the core enter reset at once and leave it two pclk cycles late"
+from = ["u_edge_reset_sync.stage[3]"]
+to = ["u_config_sync.core_alive"]
+reason = "the core reset clears one pclk flop at once, which holds it low until the first pclk edge after the release, so even a short reset is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.core_alive"]
+reason = "the core's reset state reaches the APB side only through this two-flop synchronizer, so every APB-side decision takes the reset at one pclk edge"
 
 [sim]
 models = ["tb/iob_delay_cell_model.sv"]
