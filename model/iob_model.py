@@ -1,6 +1,8 @@
 """Bit-level reference model of the I/O bank."""
 
-RX_LATENCY = 3
+# Word edges from a completed receive word to the fabric edge, and from the
+# fabric edge to the first bit out
+RX_LATENCY = 2
 TX_LATENCY = 3
 
 RATIOS = range(4, 11)
@@ -98,6 +100,24 @@ def rx_words(bits, ratio, slip, phase):
         words.append(word)
         start += ratio
     return words
+
+
+def rx_latency_cycles(ratio, ddr, slip):
+    """Receive latency in word cycles, from the capture of a word's last bit to the fabric edge.
+
+    The last bit is captured 2 + slip edge-clock cycles before the word edge
+    that completes the word in SDR, and 1.5 + slip / 2 in DDR, where the
+    falling-edge register takes it. A word cycle is R edge-clock cycles in SDR
+    and R / 2 in DDR.
+    """
+    _check_ratio(ratio)
+    if ddr and ratio % 2:
+        raise ValueError(f"DDR ratio {ratio} is odd")
+    if not 0 <= slip < ratio:
+        raise ValueError(f"slip {slip} is outside 0 to {ratio - 1}")
+    steps = ratio // 2 if ddr else ratio
+    captured_before = (3 + slip) / 2 if ddr else 2 + slip
+    return RX_LATENCY + captured_before / steps
 
 
 def eye_errors(skew_ns, tap_ns, bit_ns, window_ns, taps):

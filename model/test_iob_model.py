@@ -241,8 +241,50 @@ def test_wrong_slip_misaligns(ratio):
 
 
 def test_latencies():
-    assert model.RX_LATENCY == 3
+    assert model.RX_LATENCY == 2
     assert model.TX_LATENCY == 3
+
+
+# Receive latency from the last bit captured
+
+MODES = [(ratio, False) for ratio in model.RATIOS] + [(ratio, True) for ratio in (4, 6, 8, 10)]
+
+
+@pytest.mark.parametrize("ratio, ddr, slip, cycles", [
+    (10, False, 0, 2.20),
+    (4, True, 0, 2.75),
+    (10, True, 8, 3.10),
+    (10, True, 9, 3.20),
+    (4, False, 3, 3.25),
+    (4, True, 3, 3.50),
+])
+def test_rx_latency_cycles(ratio, ddr, slip, cycles):
+    assert model.rx_latency_cycles(ratio, ddr, slip) == pytest.approx(cycles)
+
+
+def test_rx_latency_range():
+    cycles = {}
+    for ratio, ddr in MODES:
+        for slip in range(ratio):
+            cycles[(ratio, ddr, slip)] = model.rx_latency_cycles(ratio, ddr, slip)
+    assert min(cycles, key=cycles.get) == (10, False, 0)
+    assert max(cycles, key=cycles.get) == (4, True, 3)
+    assert min(cycles.values()) == pytest.approx(2.20)
+    assert max(cycles.values()) == pytest.approx(3.50)
+
+
+@pytest.mark.parametrize("ratio, ddr", MODES)
+def test_rx_latency_last_slip(ratio, ddr):
+    steps = ratio // 2 if ddr else ratio
+    cycles = model.rx_latency_cycles(ratio, ddr, ratio - 1)
+    assert cycles == pytest.approx(model.RX_LATENCY + 1 + 1 / steps)
+
+
+def test_rx_latency_rejects_bad_mode():
+    with pytest.raises(ValueError):
+        model.rx_latency_cycles(5, True, 0)
+    with pytest.raises(ValueError):
+        model.rx_latency_cycles(6, False, 6)
 
 
 # Eye model

@@ -502,9 +502,12 @@ module iob_bank_tb;
   longint tx_from = 0;
   int rx_latency = 0;
   int tx_latency = 0;
+
+  // Word edges from a completed receive word to the fabric edge
+  localparam int RX_WORD_EDGES = 2;
+
   int rx_latency_first = -1;
   int tx_latency_first = -1;
-  int rx_latency_max = -1;
   int tx_latency_max = -1;
   logic [PINS-1:0] rx_mask = '1;
   logic [PINS-1:0] tx_mask = '1;
@@ -512,6 +515,25 @@ module iob_bank_tb;
   longint tx_bits_ok = 0;
   longint rx_words_checked = 0;
   longint tx_words_checked = 0;
+
+  // Receive latency from the last bit captured to the fabric edge
+  typedef struct {
+    real cycles;
+    bit ddr;
+    int ratio;
+    int slip;
+    int pin;
+  } rx_point_t;
+
+  longint rx_capture_ps [RING][PINS];
+  int rx_capture_slip [RING][PINS];
+  logic [PINS-1:0] rx_timed_pins = '0;
+  longint rx_timed_word = -1;
+  longint rx_timed_entry = 0;
+  longint rx_cycles_count = 0;
+  longint rx_over_bound = 0;
+  rx_point_t rx_fastest;
+  rx_point_t rx_slowest;
 
   // Bit k is sampled at edge h from the pad as it was one line delay
   // earlier. A bit sampled while a tap change is still passing the line is
@@ -552,6 +574,60 @@ module iob_bank_tb;
     return word;
   endfunction
 
+  // Capture time of the word's bit that arrives last on the wire, or -1 when
+  // a bit is not cared for. The sample edges are those of expected_rx_word.
+  // The bit read at each is the last slot driven at or before the edge less
+  // the line delay, and slot s is driven a quarter period before edge s (on
+  // even edges only in SDR). From the latest such drive we take the first
+  // pad-register edge, either edge in DDR and rising in SDR, that samples at
+  // or after it through the line delay of that edge.
+  function automatic longint rx_last_capture_ps(int p, longint h0, int word_ratio_now, bit word_ddr_now,
+                                                int word_slip);
+    longint last_drive;
+    longint h;
+    last_drive = -1;
+    for (int k = 0; k < word_ratio_now; k++) begin
+      longint sample;
+      longint slot;
+      int index;
+      if (word_ddr_now) begin
+        h = h0 - word_ratio_now - 2 + k - word_slip;
+      end else begin
+        h = h0 - 2 * (word_ratio_now + 1 - k) - 2 * word_slip;
+      end
+      if (h < 0) begin
+        return -1;
+      end
+      index = tap_change_index(RECEIVE, p, edge_ps(h), 1'b0);
+      if (tap_change_ps[RECEIVE][p][index] > 0 &&
+          edge_ps(h) < tap_change_ps[RECEIVE][p][index] + tap_change_delay[RECEIVE][p][index]) begin
+        return -1;
+      end
+      sample = edge_ps(h) - tap_change_delay[RECEIVE][p][index];
+      slot = h;
+      while (slot > 0 && (edge_ps(slot) - quarter_ps > sample || (!word_ddr_now && (slot & 1) != 0))) begin
+        slot--;
+      end
+      if (edge_ps(slot) - quarter_ps > last_drive) begin
+        last_drive = edge_ps(slot) - quarter_ps;
+      end
+    end
+
+    h = nearest_edge(last_drive);
+    for (int i = 0; i < 2 * TAPS / GRID_STEPS + 8; i++) begin
+      if ((word_ddr_now || (h & 1) == 0) && edge_ps(h) >= last_drive) begin
+        int index;
+        index = tap_change_index(RECEIVE, p, edge_ps(h), 1'b0);
+        if (edge_ps(h) - tap_change_delay[RECEIVE][p][index] >= last_drive) begin
+          return edge_ps(h);
+        end
+      end
+      h++;
+    end
+    fail($sformatf("pin %0d: no capture edge for the bit driven at %0d ps", p, last_drive));
+    return -1;
+  endfunction
+
   always @(posedge word_clk_out) begin : word_edge
     longint t;
     longint h;
@@ -586,6 +662,7 @@ module iob_bank_tb;
     word_h[e] = h;
     word_ratio[e] = ratio;
     word_ddr[e] = ddr;
+    note_rx_cycles(word_count, t);
     apply_steps(word_count, t);
 
     // Slips take effect on the word completed two edges after the pulse
@@ -600,6 +677,8 @@ module iob_bank_tb;
       logic [WORD_BITS-1:0] care;
       rx_expected[e][WORD_BITS*p +: WORD_BITS] = expected_rx_word(p, h, ratio, ddr, slip[p], -1, care);
       rx_care[e][WORD_BITS*p +: WORD_BITS] = care;
+      rx_capture_ps[e][p] = rx_drive[p] == DRIVE_EYE ? -1 : rx_last_capture_ps(p, h, ratio, ddr, slip[p]);
+      rx_capture_slip[e][p] = slip[p];
     end
 
     if (word_count > 3) begin
@@ -649,7 +728,7 @@ module iob_bank_tb;
             logic [WORD_BITS-1:0] expected;
             logic [WORD_BITS-1:0] care;
             expected = expected_rx_word(p, word_h[e], word_ratio[e], word_ddr[e], 0, reset_edge, care);
-            if (((rx_seen[(w + 3) % RING][WORD_BITS*p +: WORD_BITS] ^ expected) & care) != '0 && wrong_pin != p) begin
+            if (((rx_seen[(w + RX_WORD_EDGES) % RING][WORD_BITS*p +: WORD_BITS] ^ expected) & care) != '0 && wrong_pin != p) begin
               wrong++;
               wrong_pin = p;
             end
@@ -726,6 +805,7 @@ module iob_bank_tb;
           care = rx_care[e][WORD_BITS*p +: WORD_BITS];
           if (((seen ^ expected) & care) == '0) begin
             good += $countones(care);
+            rx_timed_pins[p] = rx_capture_ps[e][p] >= 0;
           end else begin
             fail($sformatf("fab_rx_data pin %0d: word complete at edge %0d is %03h, expected %03h in bits %03h (tap %0d)",
                            p, n - rx_latency, seen, expected, care, rx_tap[p]));
@@ -734,6 +814,8 @@ module iob_bank_tb;
       end
       rx_bits_ok += good;
       rx_words_checked++;
+      rx_timed_word = n;
+      rx_timed_entry = e;
     end
   endfunction
 
@@ -742,11 +824,9 @@ module iob_bank_tb;
       if (rx_latency_first < 0) begin
         rx_latency_first = latency;
       end
-      if (latency > rx_latency_max) begin
-        rx_latency_max = latency;
-      end
-      if (latency != 3) begin
-        fail($sformatf("receive latency is %0d word edges, the interface states 3", latency));
+      if (latency != RX_WORD_EDGES) begin
+        fail($sformatf("receive word taken %0d word edges after it is complete, the interface states %0d", latency,
+                       RX_WORD_EDGES));
       end
     end else begin
       if (tx_latency_first < 0) begin
@@ -759,6 +839,52 @@ module iob_bank_tb;
         fail($sformatf("transmit latency is %0d word edges, the interface states 3", latency));
       end
     end
+  endfunction
+
+  // Receive latency of the words checked at the last falling edge, which the
+  // fabric takes at this word edge t. The words are dropped when a core reset
+  // or a ratio change comes first, since this edge then takes another word.
+  function automatic void note_rx_cycles(longint n, longint t);
+    longint e;
+    longint word_length;
+    longint previous;
+    e = rx_timed_entry;
+    word_length = word_steps(word_ddr[e], word_ratio[e]) * period_ps;
+    previous = word_ps[(n - 1) % RING];
+    if (n != rx_timed_word || t - previous != word_length || reset_asserted_ps > previous) begin
+      rx_timed_pins = '0;
+      return;
+    end
+    for (int p = 0; p < PINS; p++) begin
+      if (rx_timed_pins[p]) begin
+        rx_point_t point;
+        longint delay;
+        delay = t - rx_capture_ps[e][p];
+        point.cycles = real'(delay) / real'(word_length);
+        point.ddr = word_ddr[e];
+        point.ratio = word_ratio[e];
+        point.slip = rx_capture_slip[e][p];
+        point.pin = p;
+        if (rx_cycles_count == 0 || point.cycles < rx_fastest.cycles) begin
+          rx_fastest = point;
+        end
+        if (rx_cycles_count == 0 || point.cycles > rx_slowest.cycles) begin
+          rx_slowest = point;
+        end
+        rx_cycles_count++;
+        if (delay > 4 * word_length) begin
+          if (rx_over_bound == 0) begin
+            fail($sformatf("receive latency %0.2f word cycles at %s, above 4", point.cycles, rx_point_name(point)));
+          end
+          rx_over_bound++;
+        end
+      end
+    end
+    rx_timed_pins = '0;
+  endfunction
+
+  function automatic string rx_point_name(rx_point_t point);
+    return $sformatf("%s %0d slip %0d pin %0d", point.ddr ? "DDR" : "SDR", point.ratio, point.slip, point.pin);
   endfunction
 
   // Transmit words, steps and slips, launched just after each word edge
@@ -1330,13 +1456,16 @@ module iob_bank_tb;
   task automatic finish_run();
     longint span;
     checks_off();
-    if (rx_latency_first >= 0) begin
-      $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    if (rx_cycles_count > 0) begin
+      $display("FIGURE rx_latency_cycles %0.2f", rx_slowest.cycles);
+      $display("bench: receive latency %0.2f to %0.2f word cycles over %0d pin words, least at %s, most at %s, %0d above 4",
+               rx_fastest.cycles, rx_slowest.cycles, rx_cycles_count, rx_point_name(rx_fastest),
+               rx_point_name(rx_slowest), rx_over_bound);
     end
     if (tx_latency_first >= 0) begin
       $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
     end
-    if (rx_latency_first < 0 || tx_latency_first < 0) begin
+    if (rx_latency_first < 0 || rx_cycles_count == 0 || tx_latency_first < 0) begin
       fail("a latency was never measured");
     end
     $display("bench: %0d receive and %0d transmit word cycles checked, %0d delay-grid steps",
@@ -1381,7 +1510,21 @@ module iob_bank_tb;
     end
   endtask
 
-  // Latency at the fastest and the slowest word clock, and at every ratio
+  // Latency at the fastest and the slowest word clock, and at every ratio and
+  // slip
+
+  task automatic latency_mode(bit mode_ddr, int mode_ratio, int words);
+    set_mode(mode_ddr, mode_ratio);
+
+    // Pin p ends at slip p mod R, and the checker follows every pulse
+    for (int i = 0; i < mode_ratio - 1; i++) begin
+      for (int p = 0; p < PINS; p++) begin
+        slip_request[p] = p % mode_ratio > i;
+      end
+      wait_words(3);
+    end
+    wait_words(words);
+  endtask
 
   task automatic run_latency();
     // Tristate words that release and drive
@@ -1389,18 +1532,16 @@ module iob_bank_tb;
       tx_t_kind[p] = T_TURNAROUND;
     end
     wait_words(40);
-    set_mode(1'b1, 4);
-    wait_words(150);
-    set_mode(1'b0, 10);
-    wait_words(50);
-    set_mode(1'b0, 4);
-    wait_words(50);
+    latency_mode(1'b1, 4, 150);
+    latency_mode(1'b0, 10, 50);
+    latency_mode(1'b0, 4, 50);
     for (int r = 5; r <= 9; r++) begin
-      set_mode(r % 2 == 0, r);
-      wait_words(30);
+      latency_mode(1'b0, r, 30);
+      if (r % 2 == 0) begin
+        latency_mode(1'b1, r, 30);
+      end
     end
-    set_mode(1'b1, 10);
-    wait_words(40);
+    latency_mode(1'b1, 10, 40);
   endtask
 
   // Bus turnaround with tristate words that release and drive the pin
