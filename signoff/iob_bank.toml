@@ -64,12 +64,7 @@ reason = "APB reset, asserted at once and released through its own synchronizer"
 scheme = "reset"
 from = ["u_edge_reset_sync.stage[3]"]
 to = ["u_config_sync.core_alive"]
-reason = "the core reset clears one pclk flop at once, which holds it low until the first pclk edge after the release, so even a short reset is seen"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.core_alive"]
-reason = "the core's reset state reaches the APB side only through this two-flop synchronizer, so every APB-side decision takes the reset at one pclk edge"
+reason = "the core reset clears one pclk flop, core_alive, which holds it low until the first pclk edge after the release, so even a short reset is seen; only a two-flop synchronizer reads core_alive, so every APB-side decision takes the reset at one pclk edge"
 
 [sim]
 models = ["tb/iob_delay_cell_model.sv"]
