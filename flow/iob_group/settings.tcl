@@ -50,6 +50,14 @@ set hold_margin_ns 0.1
 # The ECO's clock step sets the pad-register roots again on extracted
 # arrivals.
 set clock_balance_tcl flow/iob_group/clock_balance.tcl
+# The same step moves a register that the tree builder hung on a branch net
+# to the nearest leaf, and splits leaves over this slew at ss, with the
+# bank's target (flow/iob_bank/settings.tcl). In run r33 two registers sat
+# on branch nets at 0.30 and 0.35 ns. One read 0.218 ns at tt against the
+# 0.15 ns limit, and the other, 0.39 ns early at ss, was the edge clock's
+# port register furthest from the mean.
+set eco_clock_slew_ns 0.22
+set eco_leaf_reach_um 100
 # The timing ECO on the routed database repairs to these margins, setup at
 # ss and hold at ff.
 set eco_setup_margin_ns 0.03

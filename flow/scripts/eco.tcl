@@ -257,14 +257,18 @@ if {$step eq "clock"} {
       set others {}
       foreach pin [driven_pins $leaf_net] {
         set cell [get_cells -of_objects $pin]
+        # The tree builder's dummy loads are clkbuf cells with no output
+        # net, so they are told from branches by name. Taken as a branch in
+        # run r33, one became the target of a register move and stopped the
+        # ECO on a null net.
         if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
           lappend others $pin
         } elseif {[get_property $pin is_register_clock]} {
           lappend registers $pin
-        } elseif {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]]} {
-          lappend branches $cell
         } elseif {[string match clkload* [get_full_name $cell]]} {
           lappend others $pin
+        } elseif {[regexp {__clkbuf_\d+$} [get_property $cell ref_name]]} {
+          lappend branches $cell
         }
       }
 
