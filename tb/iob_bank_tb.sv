@@ -132,6 +132,19 @@ module iob_bank_tb;
     return h;
   endfunction
 
+  // First rising edge after time t
+  function automatic longint first_rise_after(longint t);
+    longint h;
+    h = nearest_edge(t);
+    while (edge_ps(h) <= t || (h & 1) != 0) begin
+      h++;
+    end
+    while (h >= 2 && edge_ps(h - 2) > t) begin
+      h -= 2;
+    end
+    return h;
+  endfunction
+
   // Point n of a half period, counted in half grid steps
   function automatic longint grid_ps(longint h, int n);
     longint length;
@@ -354,6 +367,7 @@ module iob_bank_tb;
   typedef enum int {
     DRIVE_PRBS,
     DRIVE_LOW,
+    DRIVE_HIGH,
     DRIVE_EYE
   } drive_t;
 
@@ -394,6 +408,7 @@ module iob_bank_tb;
       case (rx_drive[p])
         DRIVE_PRBS: bit_value = prbs_next(rx_prbs[p]) ^ flip_next[p];
         DRIVE_LOW: bit_value = 1'b0;
+        DRIVE_HIGH: bit_value = 1'b1;
         default: bit_value = value[p];
       endcase
       if (rx_drive[p] != DRIVE_EYE) begin
@@ -476,6 +491,8 @@ module iob_bank_tb;
   longint reset_line_ps = 0;
   longint reset_released_ps = 0;
   bit first_word_pending = 1'b0;
+  bit first_cycle_pending = 1'b0;
+  int leftover_pulses = 0;
   longint first_rx_word = -10;
   bit reset_edge_shown = 1'b0;
   longint tx_idle_from = 0;
@@ -572,14 +589,38 @@ module iob_bank_tb;
       fail($sformatf("word edges %0d edge cycles apart, expected %0d",
                      (h - word_h[(word_count - 1) % RING]) / 2, word_steps(ddr, ratio)));
     end
+    if (first_cycle_pending) begin
+      first_cycle_pending = 1'b0;
+      if (h - word_h[(word_count - 1) % RING] != 2 * word_steps(ddr, ratio)) begin
+        fail($sformatf("first word cycle after core reset lasts %0d edge cycles, expected %0d",
+                       (h - word_h[(word_count - 1) % RING]) / 2, word_steps(ddr, ratio)));
+      end
+    end
+
+    // Pulses left in the divider at an assertion come in its first three
+    // edge cycles, and a short reset can be released before them. They fall
+    // before the core leaves reset and are not word edges of the core.
     if (first_word_pending) begin
-      first_word_pending = 1'b0;
-      first_rx_word = word_count;
-      tx_idle_from = word_count;
-      tx_idle_until = word_count + 1;
-      if (t > reset_released_ps + (word_steps(ddr, ratio) + 4) * period_ps) begin
-        fail($sformatf("first word edge %0d ps after the release of edge_rst_n, later than N + 4 edge cycles",
-                       t - reset_released_ps));
+      longint core_h;
+      longint first_h;
+      core_h = first_rise_after(reset_released_ps) + 2 * (CORE_RELEASE_EDGE - 1);
+      first_h = core_h + 2 * FIRST_WORD_CYCLES;
+      if (h <= core_h && t <= reset_asserted_ps + 3 * period_ps) begin
+        leftover_pulses++;
+        if (leftover_pulses > 2) begin
+          fail("more than two word-clock pulses after the assertion of edge_rst_n");
+        end
+      end else begin
+        first_word_pending = 1'b0;
+        first_cycle_pending = 1'b1;
+        first_rx_word = word_count;
+        tx_idle_from = word_count;
+        tx_idle_until = word_count + 1;
+        if (h != first_h && h != first_h + 2) begin
+          fail($sformatf("first word edge on rising edge %0d of edge_clk after the release of edge_rst_n, expected %0d or %0d",
+                         (h - core_h) / 2 + CORE_RELEASE_EDGE, CORE_RELEASE_EDGE + FIRST_WORD_CYCLES,
+                         CORE_RELEASE_EDGE + FIRST_WORD_CYCLES + 1));
+        end
       end
     end
     word_ps[e] = t;
@@ -782,6 +823,7 @@ module iob_bank_tb;
   logic [PINS-1:0] tx_step_request = '0;
   logic [PINS-1:0] tx_up_request = '0;
   logic [PINS-1:0] slip_request = '0;
+  logic [PINS-1:0] tx_release = '0;
 
   function automatic void launch_words(longint k);
     logic [PINS*WORD_BITS-1:0] data;
@@ -811,6 +853,9 @@ module iob_bank_tb;
           3'd5: t_word = 4'b1100;
           default: t_word = junk[15:12];
         endcase
+      end
+      if (tx_release[p]) begin
+        t_word = 4'b1111;
       end
       data[WORD_BITS*p +: WORD_BITS] = word;
       t_words[T_BITS*p +: T_BITS] = t_word;
@@ -866,6 +911,8 @@ module iob_bank_tb;
   longint probe_time [$];
   int core_cases = 0;
   int apb_cases = 0;
+  int phase_cases = 0;
+  int own_response_cases = 0;
 
   always @(pad_o or pad_t) begin : pad_change
     longint t;
@@ -911,6 +958,23 @@ module iob_bank_tb;
     end
     last_pad_o = pad_o;
     last_pad_t = pad_t;
+  end
+
+  // Pins that the fabric releases in every word must never be driven, so
+  // pad_t is watched at every change and not only where bits are read.
+  logic [PINS-1:0] release_watch = '0;
+
+  always @(pad_t or release_watch) begin : released_pins
+    logic [PINS-1:0] driven;
+    driven = release_watch & ~pad_t;
+    if (driven != '0) begin
+      for (int p = 0; p < PINS; p++) begin
+        if (driven[p]) begin
+          fail($sformatf("pin %0d: pad_t falls to 0 while the fabric releases the pin in every word", p));
+          break;
+        end
+      end
+    end
   end
 
   function automatic logic [1:0] pad_value_at(int p, longint t);
@@ -1103,6 +1167,37 @@ module iob_bank_tb;
 
   int last_wait_cycles = 0;
 
+  // A transfer ends once. PREADY outside an access phase would be a second
+  // response.
+  int ready_count = 0;
+  longint ready_ps = 0;
+
+  always @(posedge pclk) begin : ready_monitor
+    if (presetn && apb_pready) begin
+      ready_count++;
+      ready_ps = now_ps();
+      if (!(apb_psel && apb_penable)) begin
+        fail("apb_pready high outside an access phase");
+      end
+    end
+  end
+
+  // Rising edges of pclk after time a, up to and including time b
+  function automatic int pclk_edges_between(longint a, longint b);
+    int count;
+    count = 0;
+    for (longint t = first_pclk_rise_after(a); t <= b; t += 40000) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_pclk_rise_after(longint t);
+    longint m;
+    m = t < pclk_first_ps ? 0 : (t - pclk_first_ps) / 40000 + 1;
+    return pclk_first_ps + m * 40000;
+  endfunction
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             input logic [3:0] strobe, output logic [31:0] rdata, output apb_result_t result);
     int waits;
@@ -1249,6 +1344,9 @@ module iob_bank_tb;
       reset_line_ps += period_ps / (2 * GRID_STEPS);
     end
     reset_asserted_ps = now_ps();
+    leftover_pulses = 0;
+    first_word_pending = 1'b0;
+    first_cycle_pending = 1'b0;
     edge_rst_n = 1'b0;
     reset_model();
   endtask
@@ -1437,6 +1535,30 @@ module iob_bank_tb;
     delays_off();
     checks_on();
     wait_words(30);
+
+    // Every pin released through a change from DDR to SDR
+    released_mode_change(10, 4);
+    released_mode_change(10, 6);
+    released_mode_change(10, 7);
+    released_mode_change(10, 8);
+    released_mode_change(10, 10);
+    released_mode_change(8, 9);
+    set_mode(1'b1, 10);
+    wait_words(10);
+  endtask
+
+  // Mixed tristate words at DDR, then every pin released for eight words
+  // before the MODE write and through it
+  task automatic released_mode_change(int from_ratio, int to_ratio);
+    set_mode(1'b1, from_ratio);
+    wait_words(12);
+    tx_release = '1;
+    wait_words(8);
+    release_watch = '1;
+    set_mode(1'b0, to_ratio);
+    wait_words(12);
+    release_watch = '0;
+    tx_release = '0;
   endtask
 
   // Slips wrapped through R on every pin
@@ -1710,6 +1832,86 @@ module iob_bank_tb;
     checks_on();
     wait_words(20);
     saturated_calibration();
+    held_high_calibration();
+  endtask
+
+  // Every pad held high fails every bit, four a word at ratio 4, so each
+  // count is four times the dwell and no tap passes. Each group takes its
+  // own dwell, and a dwell of 0 counts as 1.
+  task automatic held_high_calibration();
+    int dwells [4];
+    logic [31:0] data;
+    logic [31:0] status;
+    apb_result_t result;
+    int polls;
+    dwells = '{1, 2, 3, 0};
+    rx_mask = '0;
+    for (int p = 0; p < PINS; p++) begin
+      rx_drive[p] = DRIVE_HIGH;
+    end
+    set_mode(1'b1, 4);
+    write_ok(ADDR_SETTLE, 32'd8);
+    wait_words(4);
+    for (int group = 0; group < 4; group++) begin
+      write_ok(ADDR_CAL_CTRL, {16'(dwells[group]), 8'd0, 4'b0, 4'(1 << group)});
+    end
+    polls = 0;
+    do begin
+      wait_words(40);
+      read_value(ADDR_CAL_STATUS, status);
+      polls++;
+    end while (status[3:0] != 4'b0 && polls < 100);
+    if (status[11:0] != 12'hFF0) begin
+      fail($sformatf("CAL_STATUS %08h after a calibration with every pad held high, expected done and failed 1111",
+                     status));
+    end
+    for (int p = 0; p < PINS; p++) begin
+      read_value(addr_rx_tap(p), data);
+      if (data != 32'h0) begin
+        fail($sformatf("pin %0d calibrated to tap %0d with its pad held high, expected 0", p, data));
+      end
+    end
+
+    // The whole map at dwell 1 and the first, middle and last taps at the
+    // others, then one word of each through an EYE_ADDR with bit 8 set
+    for (int group = 0; group < 4; group++) begin
+      logic [31:0] expected;
+      int errors;
+      expected = {4{8'(4 * (dwells[group] == 0 ? 1 : dwells[group]))}};
+      errors = 0;
+      for (int address = 0; address < 4 * TAPS; address++) begin
+        int tap;
+        tap = address / 4;
+        if (group != 0 && tap > 1 && tap != TAPS / 2 && tap != TAPS - 1) begin
+          continue;
+        end
+        read_eye_word(group, address, data, result);
+        if (result != APB_OK || data != expected) begin
+          errors++;
+          if (errors <= 4) begin
+            fail($sformatf("eye map word %0d of group %0d reads %08h (%s) at dwell %0d with every pad held high, expected %08h",
+                           address, group, data, result.name(), dwells[group], expected));
+          end
+        end
+      end
+      if (errors > 4) begin
+        fail($sformatf("%0d eye map words of group %0d wrong in all", errors, group));
+      end
+      if (TAPS <= 64) begin
+        read_eye_word(group, 256 + 4 * (TAPS - 1) + group, data, result);
+        if (result != APB_OK || data != expected) begin
+          fail($sformatf("eye map word %0d of group %0d through EYE_ADDR bit 8 reads %08h (%s), expected %08h",
+                         4 * (TAPS - 1) + group, group, data, result.name(), expected));
+        end
+      end
+    end
+    for (int p = 0; p < PINS; p++) begin
+      rx_drive[p] = DRIVE_PRBS;
+    end
+    wait_words(4);
+    rx_mask = '1;
+    checks_on();
+    wait_words(10);
   endtask
 
   // Counts above 255 read 0xFF in the eye map. Every pin is held low, so
@@ -1792,9 +1994,8 @@ module iob_bank_tb;
         core_reset_assert();
       end
     join
-    if (pending && result != APB_ERROR) begin
-      fail($sformatf("%s pending at core reset (offset %0d ps) ends with %s",
-                     eye_read ? "eye-map read" : "tap write", offset, result.name()));
+    if (pending) begin
+      void'(check_reset_outcome(eye_read ? "eye-map read" : "tap write", reset_asserted_ps, result, 1'b1));
     end
     if (!pending) begin
       $display("bench: reset offset %0d ps came after the access completed", offset);
@@ -1820,6 +2021,13 @@ module iob_bank_tb;
       fail($sformatf("TX_TAP %0d reads %0d just after core reset, expected its reset value 0", pin, data));
     end
     wait_core_ready();
+    if (eye_read && pending && result == APB_OK) begin
+      logic [31:0] again;
+      read_eye_word(index % 4, index * 7, again, result);
+      if (again != data) begin
+        fail($sformatf("eye-map read met by a core reset ends with %08h, the word holds %08h", data, again));
+      end
+    end
     read_expect(addr_tx_tap(pin), 32'h0, 32'hFFFF_FFFF);
     read_expect(ADDR_MODE, mode_value(1'b1, 10), 32'hFFFF_FFFF);
     read_expect(addr_rx_tap(pin + 20), 32'h0, 32'hFFFF_FFFF);
@@ -1927,6 +2135,204 @@ module iob_bank_tb;
     end
     read_expect(ADDR_MODE, mode_value(1'b0, 10), 32'hFFFF_FFFF);
     wait_words(10);
+
+    // Short core resets against a write that the core has not yet taken
+    for (int i = 0; i < 8; i++) begin
+      short_reset_case(i);
+    end
+
+    // Core reset at sixteen phases of pclk against a pending access
+    for (int i = 0; i < 16; i++) begin
+      pending_access_case(i);
+    end
+    $display("bench: core reset met a pending access in %0d of 16 phases, %0d of them ended with their own response",
+             phase_cases, own_response_cases);
+    if (phase_cases < 12) begin
+      fail($sformatf("core reset met a pending access in only %0d of 16 phases", phase_cases));
+    end
+    checks_on();
+    wait_words(10);
+
+    status_after_apb_reset();
+    wait_words(10);
+  endtask
+
+  // An access that a core reset meets ends once. It ends with PSLVERR, or
+  // with its own response if its PREADY rose before the APB side saw the
+  // assertion, which it does on the second or third rising edge of pclk.
+  // Returns 1 for an access that ended with its own response.
+  function automatic bit check_reset_outcome(string what, longint asserted, apb_result_t result, bit own_response);
+    int ready_edge;
+    if (result == APB_ERROR) begin
+      return 1'b0;
+    end
+    ready_edge = pclk_edges_between(asserted, ready_ps) - 1;
+    if (result != APB_OK || ready_edge > 3) begin
+      fail($sformatf("%s pending at core reset ends with %s, PREADY rising on pclk edge %0d after the assertion",
+                     what, result.name(), ready_edge));
+    end else if (!own_response) begin
+      fail($sformatf("%s pending at core reset ends without PSLVERR and without its own response", what));
+    end
+    return 1'b1;
+  endfunction
+
+  // A 1 ns core reset just after the request of a TX_TAP write rises, with
+  // the next pclk edge 35 ns away or more. The assertion sweeps one word cycle
+  // at DDR ratio 4, from just after the rising edge of edge_clk before a word
+  // edge. The word edges themselves are checked where they arrive.
+  task automatic short_reset_case(int index);
+    apb_result_t result;
+    logic [31:0] data;
+    longint offset;
+    longint steps;
+    longint last_word_h;
+    longint target;
+    longint request_edge;
+    bit pending;
+    set_mode(1'b1, 4);
+    offset = 300 + index * 2778;
+    steps = 2 * word_steps(ddr, ratio);
+    last_word_h = word_h[word_count % RING];
+
+    // Request raised on a pclk edge at most 5 ns before the assertion
+    for (longint k = 2; ; k++) begin
+      target = edge_ps(last_word_h + k * steps - 2) + offset;
+      request_edge = pclk_first_ps + (target - 300 - pclk_first_ps) / 40000 * 40000;
+      if (target - request_edge <= 5000 && request_edge - 105000 > now_ps()) begin
+        break;
+      end
+    end
+    wait_until_ps(request_edge - 105000);
+    fork
+      apb_write(addr_tx_tap(47), 32'd7, result);
+      begin
+        wait_until_ps(target);
+        pending = apb_psel && !apb_pready;
+        core_reset_assert();
+        #1;
+        core_reset_release();
+      end
+    join
+    if (!pending) begin
+      fail("TX_TAP 47 write not pending at the short core reset");
+    end
+    if (result != APB_ERROR) begin
+      fail($sformatf("TX_TAP 47 write pending at a short core reset %0d ps after the edge before a word edge ends with %s",
+                     offset, result.name()));
+    end
+
+    // A write that the core still took would land within a few word cycles
+    wait_core_ready();
+    wait_words(8);
+    read_expect(ADDR_MODE, mode_value(1'b1, 10), 32'hFFFF_FFFF);
+    read_value(addr_tx_tap(47), data);
+    if (data != 32'h0) begin
+      fail($sformatf("TX_TAP 47 reads %0d after a short core reset %0d ps after the edge before a word edge, expected 0",
+                     data, offset));
+    end
+    checks_on();
+    wait_words(4);
+  endtask
+
+  // The assertion lands 260 ns to 523 ns after the setup phase starts, in
+  // steps of 17.5 ns, so every 2.5 ns phase of pclk is met once. Reads take
+  // three pclk cycles longer and are met three cycles later. The later cases
+  // meet the acknowledge on its way to the APB side.
+  task automatic pending_access_case(int index);
+    bit write;
+    int pin;
+    logic [31:0] own;
+    logic [31:0] data;
+    apb_result_t result;
+    longint start_edge;
+    longint asserted;
+    int ready_before;
+    bit pending;
+    write = index % 2 != 0;
+    pin = 48 + index % 8;
+    own = 32'(10 + index);
+
+    // Own value to read, and another answer left in the bridge
+    if (!write) begin
+      write_ok(addr_tx_tap(pin), own);
+    end
+    write_ok(addr_rx_tap(56), 32'd21);
+    read_expect(addr_rx_tap(56), 32'd21, 32'hFFFF_FFFF);
+
+    start_edge = first_pclk_rise_after(now_ps() + 5000);
+    asserted = start_edge + 260300 + index * 17500 + (write ? 0 : 120000);
+    ready_before = ready_count;
+    wait_until_ps(start_edge - 20000);
+    fork
+      begin
+        if (write) begin
+          apb_write(addr_tx_tap(pin), own, result);
+        end else begin
+          apb_read(addr_tx_tap(pin), data, result);
+        end
+      end
+      begin
+        wait_until_ps(asserted);
+        pending = apb_psel && !apb_pready;
+        core_reset_assert();
+      end
+    join
+    if (pending) begin
+      phase_cases++;
+      own_response_cases += check_reset_outcome(write ? "TX_TAP write" : "TX_TAP read", asserted, result,
+                                                write || data == own);
+    end else if (result != APB_OK || (!write && data != own)) begin
+      fail($sformatf("TX_TAP access that ended before the core reset gives %s and %08h", result.name(), data));
+    end
+
+    // Held for six pclk cycles, long enough for a second response to show
+    wait_until_ps(asserted + 240000 + index * 1300);
+    if (ready_count != ready_before + 1) begin
+      fail($sformatf("access met by a core reset at phase %0d ps gets %0d responses", (asserted - pclk_first_ps) % 40000,
+                     ready_count - ready_before));
+    end
+
+    // An access in the first pclk cycle after the release
+    core_reset_release();
+    apb_read(addr_tx_tap(pin), data, result);
+    if (result == APB_OK && data != 32'h0) begin
+      fail($sformatf("TX_TAP %0d reads %0d in the first pclk cycle after core reset, expected 0", pin, data));
+    end
+    wait_core_ready();
+    read_expect(addr_tx_tap(pin), 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // STATUS read in the first pclk cycle after presetn, 10 to 50 word cycles
+  // into a calibration, with presetn held 1 ns to 200 ns
+  task automatic status_after_apb_reset();
+    longint lengths [8];
+    logic [31:0] status;
+    logic [31:0] cal_status;
+    apb_result_t result;
+    lengths = '{1000, 3300, 12000, 27000, 45000, 77000, 130000, 200000};
+    set_mode(1'b1, 4);
+    write_ok(ADDR_SETTLE, 32'd6);
+    for (int group = 0; group < 4; group++) begin
+      write_ok(ADDR_CAL_CTRL, {16'd20, 8'd0, 4'b0, 4'(1 << group)});
+      for (int i = 2 * group; i < 2 * group + 2; i++) begin
+        wait_words(i % 2 == 0 ? 10 : 4);
+        read_expect(ADDR_STATUS, 32'(1 << (4 + group)), 32'(1 << (4 + group)));
+        wait_until_ps(now_ps() + 4700 * i);
+        presetn = 1'b0;
+        wait_until_ps(now_ps() + lengths[i]);
+        presetn = 1'b1;
+        apb_read(ADDR_STATUS, status, result);
+        if (result != APB_OK || !status[4 + group]) begin
+          fail($sformatf("STATUS reads %08h (%s) in the first pclk cycle after %0d ps of presetn, expected busy for group %0d",
+                         status, result.name(), lengths[i], group));
+        end
+        read_value(ADDR_CAL_STATUS, cal_status);
+        if (cal_status[3:0] != status[7:4] || !cal_status[group]) begin
+          fail($sformatf("CAL_STATUS busy %04b after presetn, STATUS busy %04b, group %0d started",
+                         cal_status[3:0], status[7:4], group));
+        end
+      end
+    end
   endtask
 
   // PRBS checker with a pin held low and injected errors
@@ -2077,7 +2483,8 @@ module iob_bank_tb;
 
     // Other fields
     write_ok(ADDR_EYE_ADDR, 32'hFFFF_FFFF);
-    read_expect(ADDR_EYE_ADDR, 32'h0000_31FF, 32'hFFFF_FFFF);
+    read_expect(ADDR_EYE_ADDR, 32'h0000_3000 | EYE_WORD_MASK, 32'hFFFF_FFFF);
+    eye_address_bits();
     write_ok(ADDR_EYE_ADDR, 32'h0);
     write_ok(ADDR_SETTLE, 32'h0000_01FE);
     read_expect(ADDR_SETTLE, 32'h0000_00FE, 32'hFFFF_FFFF);
@@ -2108,6 +2515,26 @@ module iob_bank_tb;
     tap_priority();
     checks_on();
     wait_words(20);
+  endtask
+
+  // EYE_ADDR keeps only the word bits that the map has, and EYE_DATA reads
+  // the word that the kept bits select
+  task automatic eye_address_bits();
+    logic [31:0] high_word;
+    logic [31:0] low_word;
+    apb_result_t result;
+    write_ok(ADDR_EYE_ADDR, 32'h0000_01FF);
+    read_expect(ADDR_EYE_ADDR, 32'h0000_01FF & EYE_WORD_MASK, 32'hFFFF_FFFF);
+    apb_read(ADDR_EYE_DATA, high_word, result);
+    if (result != APB_OK) begin
+      fail($sformatf("EYE_DATA read through EYE_ADDR 1FF ends with %s", result.name()));
+    end
+    write_ok(ADDR_EYE_ADDR, 32'h0000_01FF & EYE_WORD_MASK);
+    apb_read(ADDR_EYE_DATA, low_word, result);
+    if (high_word != low_word) begin
+      fail($sformatf("EYE_DATA through EYE_ADDR 1FF reads %08h, word %03h reads %08h", high_word,
+                     32'h1FF & EYE_WORD_MASK, low_word));
+    end
   endtask
 
   task automatic fabric_steps(int p, bit transmit, bit up, int count);
@@ -2308,7 +2735,7 @@ module iob_bank_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("timeout_us=%f", limit_us)) begin
-      limit_us = 600.0;
+      limit_us = 800.0;
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));

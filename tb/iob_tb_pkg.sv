@@ -15,6 +15,12 @@ package iob_tb_pkg;
   localparam int MAX_LATENCY = 6;
   localparam int MEASURE_WORDS = 6;
 
+  // Core reset. The core leaves reset on the fourth rising edge of edge_clk
+  // after edge_rst_n is released, or on the fifth when the release comes
+  // close to the first, and its first word edge comes five cycles later.
+  localparam int CORE_RELEASE_EDGE = 4;
+  localparam int FIRST_WORD_CYCLES = 5;
+
   // Registers
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_SCRATCH = 12'h004;
@@ -25,6 +31,9 @@ package iob_tb_pkg;
   localparam logic [11:0] ADDR_SETTLE = 12'h01C;
   localparam logic [11:0] ADDR_EYE_ADDR = 12'h020;
   localparam logic [11:0] ADDR_EYE_DATA = 12'h024;
+
+  // EYE_ADDR word bits, bit 8 only above 64 taps
+  localparam logic [31:0] EYE_WORD_MASK = iob_pkg::TAPS > 64 ? 32'h0000_01FF : 32'h0000_00FF;
 
   function automatic logic [11:0] addr_rx_tap(int pin);
     return 12'h100 + 12'(4 * pin);
