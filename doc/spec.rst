@@ -1007,7 +1007,10 @@ documents by someone other than the RTL's author. It uses a delay-cell model
 with a per-tap delay, so that calibration finds real eyes. Every run that
 moves data prints ``FIGURE rx_latency_cycles`` and
 ``FIGURE tx_latency_cycles``, and the limits require at most 4 cycles with
-the same figure in all runs. The workload prints ``FIGURE rx_mbps`` and
+the same figure in all runs. The receive figure is the largest receive
+latency of the run in word cycles, counted from the edge that captured each
+word's last bit, and the bench fails a run in which any word takes more
+than 4. The workload prints ``FIGURE rx_mbps`` and
 ``FIGURE tx_mbps``, against 11,500 Mb/s a direction.
 
 .. list-table::
@@ -1018,19 +1021,25 @@ the same figure in all runs. The workload prints ``FIGURE rx_mbps`` and
    * - workload
      - sustained traffic on all 64 pins at DDR ratio 10, throughput, and the
        activity for power
-   * - latency at DDR ratio 4 and at SDR ratio 10
-     - both latencies at the fastest and slowest word clocks
+   * - latency at every ratio, SDR and DDR
+     - both latencies, with pin ``p`` at slip ``p mod R``, so every slip of
+       every ratio is measured
    * - turnaround at SDR ratio 6 and at DDR ratio 10
      - ``pad_t`` covers its data bits and no others at the pad, also at a high
-       transmit tap
+       transmit tap, and a pin released in every word stays released through
+       a change from DDR to SDR
    * - slips
      - slips 0 and R-1 at ratios 4 and 10 give the same latency
    * - calibration
-     - sweep, map contents and centre against the model
+     - sweep, map contents and centre against the model, and every pad held
+       high at dwell 0 to 3, where every count must be 4 per dwell word
    * - core reset and APB reset
      - each reset alone in mid-traffic and against a pending configuration
        write and eye-map read at several offsets, then an access in the first
-       cycle after the release
+       cycle after the release; a 1 ns core reset against a pending TX_TAP
+       write at eight edge-clock phases; a core reset against a pending
+       access at 16 ``pclk`` phases; STATUS in the first cycle after
+       ``presetn`` during calibration
    * - tap write during calibration
      - PSLVERR, tap and map unchanged
    * - PRBS low line
