@@ -1294,12 +1294,17 @@ module iob_bank_tb;
   int last_wait_cycles = 0;
 
   // A transfer ends once. PREADY outside an access phase would be a second
-  // response.
+  // response. Gate-level runs start from random flop states, so PREADY is
+  // judged only once presetn has been asserted.
   int ready_count = 0;
   longint ready_ps = 0;
+  bit apb_reset_seen = 1'b0;
 
   always @(posedge pclk) begin : ready_monitor
-    if (presetn && apb_pready) begin
+    if (!presetn) begin
+      apb_reset_seen = 1'b1;
+    end
+    if (apb_reset_seen && presetn && apb_pready) begin
       ready_count++;
       ready_ps = now_ps();
       if (!(apb_psel && apb_penable)) begin
