@@ -102,3 +102,6 @@ e31b,a8da5bd,iob_bank,"trial: bank ECO at 8 threads on r31's bank route, to the 
 e31c,fd4552f,iob_bank,"trial: bank ECO slow steps at 8 threads from e31b's first fast step, finish and bank sign-off",0.032,0.000,0.063,,0,,"place9688 merged into pad_i[54]'s port buffer; every later step routed in one attempt; flow at 6_final: setup +0.032 ns ss, hold +0.063 ns ff, no slew pin; bank SIGNOFF FAIL on electrical (u_eye_ram3 dout0[14] 28.55 fF against 27.56 fF) and on the two pending rows with nothing failing under them; slack, antenna, routing, ir and clocks pass"
 e32,168f978,iob_bank,"trial: bank ECO slow steps at 8 threads from e31b's first fast step, finish and bank sign-off",0.032,0.000,0.066,,0,,"four SRAM outputs over 26.2 fF buffered (u_eye_ram3 dout0[14] at 28.55 fF among them); first slow step routed in two attempts (39 and 28 nets), every later step in one; bank sign-off passes every check but electrical and clocks, which fail only on their pending rows; its 5_eco.odb is the one r32 built"
 r32,168f978,both,"make signoff from a clean clone at 301c0de, brought to fd4552f during the bank's route and to 168f978 during the first clock step of its ECO",0.032,0.000,0.046,0,0,224910,"group SIGNOFF PASS (setup +0.054 ns ss, hold +0.084 ns ff); bank SIGNOFF PASS (setup +0.032 ns ss at pad_i[10], hold +0.046 ns at ff in shift at word_clk_out; no slew or capacitance pin over); flat PASS (setup +0.024 ns ss, hold +0.066 ns ff, both modes); clock report PASS (insertion at most 5.007 ns, skew 0.561 ns ss and 0.242 ns ff, I/O registers within 0.105 ns of T, word_clk_out 0.262 and 0.090 ns after the fabric mean); every own check passes; hand-off SDCs within 0.005 ns of the flow; then signoff --record and --release at both levels at cdeea13"
+r33,da68833,both,make signoff from a clean clone (bench before the tests were merged),,,,0,0,,"group SIGNOFF FAIL: every bench run on the old first-word check; clocks: port skew 0.388 ns at ss (g_pin[10] data_odd on branch net clkbuf_3_4_0, 2.278 against mean 2.667) and clock slew 218 ps at tt (g_pin[3] history[17] on branch net clkbuf_3_0_0); flow at 6_final setup +0.086 ns ss, hold +0.039 ns ff. Bank routed (setup +0.079 ns ss, hold +0.052 ns ff) and its ECO stopped in the first clock step (ODB-0440: a register moved onto the missing output net of dummy load clkload70), so no bank sign-off (runs/closure_r34.rst)"
+e33,636271d,both,trial: first ECO clock step at 4 threads on r33's routes of both levels,,,,,,,"bank clock step runs through (two far buffers, no error); group clock step moves data_odd and history[17] to their nearest leaves; crossing entry of the mended bridge passes on the synthesized bank (11 of 11) and fails on the RTL before the mend (u_core_ready_sync.meta and core_ready unlisted)"
+r34,636271d,both,"make signoff from a clean clone at 636271d, brought to e390428 and 322aa9d (tb only) while the bank was built",0.113,0.0,0.056,0,0,224508,"group SIGNOFF PASS (setup +0.081 ns ss at pad_t[4], hold +0.036 ns ff, clock slew 121 ps at tt, port skew 0.085 ns at ss); bank SIGNOFF OPEN, only the pending receive latency spread open (1.20 word cycles against 0; receive 2.30 to 3.50 by run maximum, 2.20 to 3.50 over pins), setup +0.113 ns ss at pad_i[21], hold +0.056 ns ff; figures recorded with --record at both levels (runs/closure_r34.rst)"
