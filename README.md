@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `r32`, commit 168f978): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
+The bank after routing (run `r34`, commit 636271d): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -21,25 +21,22 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The design is **signed off**, as release 1.0 (see below).
+The bank is **not signed off**. One item is open: the requirements ask for a
+receive latency that is the same on every pin and ratio, and the bank's
+receive latency depends on the ratio and on each pin's slip (see the table
+and `signoff/pending`). Everything else signs off.
 
-Run `r32` is `make signoff` from a clean clone at 8 threads
-(`runs/closure_r32.rst`). It gives SIGNOFF PASS at `iob_group` and at
-`iob_bank`, flat timing passes in both modes at ss and ff, the clock report
-passes, and every own check passes. `signoff run --release` then passes at
-both levels, and `runs/signoff.csv` holds `r32`'s figures. Nothing stands
-in `signoff/pending`.
+Run `r34` is `make signoff` from a clean clone at 8 threads
+(`runs/closure_r34.rst`). It gives SIGNOFF PASS at `iob_group` and SIGNOFF
+OPEN at `iob_bank`, where only the latency spread is open; flat timing passes
+in both modes at ss and ff, the clock report passes, and every own check
+passes. The clone was made at 636271d and brought forward to 322aa9d while
+the bank was built; the commits between change only the bench. The figures
+of both levels were written to `runs/signoff.csv` from `r34`'s build.
 
-The clone was made at 301c0de and brought forward twice while the bank's
-route and the first step of its ECO ran, to fd4552f and then to 168f978,
-and the two ECO stamps were renewed by hand to the final scripts before
-`make handoff`. The commits after 301c0de change only the bank's ECO; the
-first step forward came before that ECO started, and the second changes
-only its slow steps, which had not started. The group's netlist
-is the one that run `r31` built from another clone, and the bank's ECO
-database is bit for bit the one that trial `e32` built on a copy of `r31`'s
-route, so the run stands for `make signoff` at 168f978. A second clean run
-at the release commit has not been made.
+The RTL was changed after release 1.0 (commits 6c78e07 and da68833) and
+both levels were laid out again from synthesis; no ECO or metal change was
+made, so no ECO script or patch is kept.
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -48,24 +45,25 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.054 ns at ss, hold +0.084 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r32` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.032 ns at ss, hold +0.046 ns at ff in shift mode (SIGNOFF PASS; an estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.024 ns at ss and hold +0.066 ns at ff in both modes | `r32` |
-| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | no pin over at either level | `r32` |
-| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r32` |
-| Receive and transmit latency | at most 4 word cycles, the same in every run | 3 and 3 in every run | `r32` |
-| Group utilization | 50% | 49.5% placed, 55.0% routed | `r32` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `r32` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 5.007 ns at ss; skew 0.561 ns at ss and 0.242 ns at ff | `r32` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.105 ns at ss and 0.034 ns at ff | `r32` |
-| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.262 ns at ss and 0.090 ns at ff | `r32` |
-| Hold buffers | under 8% of cell area | group 1.10%; bank 2.58% (1,876 top and 4 x 249 group buffers) | `r32` |
-| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r32` |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 261; top: 9 of 341 or 342 and one of 137 (`pclk`); every chain returns its flush pattern | `r32` |
-| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.420 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.133 ns (gate level, routed SDF) | `r32` |
-| Four-state reset | no control output unknown | none unknown after release (gate level) | `r32` |
-| SRAM read setup at ss | positive, an estimate | +8.319 ns on the routed bank, worst of the eight read ports | `r32` |
-| Mutants | 85% and 70% | bank 93% and 70%, group 87% and 85% | `r32` |
-| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 96.4% | `r32` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.081 ns at ss, hold +0.036 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r34` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.113 ns at ss, hold +0.056 ns at ff (an estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.067 ns at ss and hold +0.054 ns at ff in both modes | `r34` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | no pin over at either level | `r34` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r34` |
+| Transmit latency | at most 4 word cycles, from the fabric edge to the first bit out, the same on every pin and ratio | 3.00 on every pin, ratio and run | `r34` |
+| Receive latency | at most 4 word cycles, from the last bit captured to the fabric edge, the same on every pin and ratio | **not met**: 2.20 (SDR 10, slip 0) to 3.50 (DDR 4, slip 3), 2 + (2 + s)/R in SDR and 2 + (3 + s)/R in DDR for slip s; within 4 everywhere, but not the same on every pin and ratio (largest per run 2.30 to 3.50) | `r34` |
+| Group utilization | 50% | 49.1% placed, 54.2% routed | `r34` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r34` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.906 ns at ss; skew 0.586 ns at ss and 0.227 ns at ff | `r34` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.101 ns at ss and 0.049 ns at ff | `r34` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.289 ns at ss and 0.097 ns at ff | `r34` |
+| Hold buffers | under 8% of cell area | group 1.12%; bank 2.13% (1,350 top and 4 x 249 group buffers) | `r34` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r34` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 241; top: chains of 342 and 343 and one of 138 (`pclk`); every chain returns its flush pattern | `r34` |
+| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.437 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.133 ns (gate level, routed SDF) | `r34` |
+| Four-state reset | no control output unknown | none unknown after release (gate level) | `r34` |
+| SRAM read setup at ss | positive, an estimate | +8.732 ns on the routed bank, worst of the eight read ports | `r34` |
+| Mutants | 85% and 70% | bank 93% and 75%, group 87% and 85% | `r34` |
+| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 97.0% | `r34` |
 
 The bank's sign-off figures rest on the groups' timing views and the SRAMs'
 typical-only view, so they are estimates; flat timing reads the groups'
@@ -73,36 +71,38 @@ netlists and SPEF and still the SRAMs' typical view.
 
 Each run is listed in `runs/runs.csv` with its commit; `runs/*.rst` record the
 runs that decided something, and `runs/signoff.csv` holds the figures of
-`r32`'s sign-off at both levels.
+`r34`'s sign-off at both levels.
 
-## Release 1.0
+## Open items
 
-Release 1.0 is commit cdeea13, at which `signoff run --release` passed at
-both levels on run `r32`'s build. Its design, constraints and flow are
-those of commit 168f978; the commits between them empty
-`signoff/pending`. What the release leaves open:
+- Receive latency is not the same on every pin and ratio. All 64 pins hand
+  their words to the fabric at one word edge, so a pin whose slip moves its
+  word's last bit earlier reports a longer latency, by up to (R - 1)/R word
+  cycles. Only a per-pin FIFO could make them equal, which the requirements
+  rule out, so the requirement itself is left to the customer
+  (`doc/spec.rst`, Latency, word format and bit slip).
+- Mutants survive at both levels, though both are above their limits,
+  mostly in the delay lines' stop decoding and in the group's error-count
+  summary. The bench drives those features on a few pins only
+  (`runs/bench.rst`).
+- `r34` was brought forward during the run (bench files only), and no
+  second clean run has been made at the final commit.
 
-- Mutants survive at both levels, though both are above their limits:
-  eleven in the delay lines' stop decoding, and one each in the
-  serializer's tristate select at ratio 4, the deserializer's window, the
-  group's error-count summary and the core registers' refusal decode.
-  The bench drives those features on a few pins only (`runs/bench.rst`).
-- The group's setup margin at ss is +0.054 ns. Run `r28` gave +0.024 ns
-  from the same scripts and `r24`, `r31` and `r32` gave +0.054 ns, and
-  where `r28` parted has not been found.
-- The bank signs off with the groups' views and the SRAMs' typical-only
-  view, and flat timing with the typical SRAM view, so those figures are
-  estimates.
+## Releases
 
-## RTL freeze
+Release 1.0 is commit cdeea13 (tag `v1.0`), at which `signoff run
+--release` passed at both levels on run `r32`'s build. The later RTL
+changes mend faults that release 1.0 has at the configuration bridge, the
+word-clock divider's reset, the transmit pad registers in SDR, calibration,
+STATUS and EYE_ADDR, and take one word cycle off the receive latency. There
+is no release after 1.0, because `signoff run --release` needs nothing open.
 
-The RTL is frozen at commit 1b11ae0, the last commit that changed `rtl/`.
-None of the reports since then has called for an RTL change. From here on an RTL
-change needs a reason from a report, a review or a failing test. At the
-freeze the group is 17,555 cells after synthesis; coverage over all bench
-runs is 100% of lines and 98.3% of branches at the group and 99.3% and 96.4%
-at the bank; mutants are caught at 87% (control 85%) at the group and 93%
-(control 70%) at the bank.
+## RTL
+
+The RTL was last changed in commit da68833. The group is 17,718 cells after
+synthesis; coverage over all bench runs is 100% of lines and 98.3% of
+branches at the group and 99.3% and 97.0% at the bank; mutants are caught at
+87% (control 85%) at the group and 93% (control 75%) at the bank.
 
 ## Building and testing
 
