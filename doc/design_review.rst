@@ -60,9 +60,9 @@ the word open.
        and the shift register loads on the edge-clock edge before a word
        edge, so bit 0 leaves on a word edge at every ratio and transmit
        latency is 3 word cycles everywhere. Receive is settled by R7.
-     - Bench run ``latency`` (DDR 4, SDR 10, SDR 4, DDR 10) and every other
-       run print 3 cycles each way; ``signoff --only bench`` passes with the
-       same figure in every run (run ``bench1``)
+     - Bench run ``latency`` at every ratio, SDR and DDR, and every other
+       run print 3 transmit cycles; the transmit goals pass in the bank's
+       sign-off (run ``r34``)
    * - R4
      - The last stage of the ``edge_rst_n`` synchronizer becomes a scan
        flop. A 0 shifted into it clears every resettable flop, and the flush
@@ -89,9 +89,11 @@ the word open.
        core is in reset and raises a new one only after the synchronized
        acknowledge is low.
      - Bench run ``resets``: core reset alone against a pending TX_TAP write
-       at six offsets and a pending EYE_DATA read at four, APB reset alone
+       at six offsets and a pending EYE_DATA read at four, a 1 ns core reset
+       against a pending TX_TAP write at eight edge-clock phases, a core
+       reset against a pending access at 16 ``pclk`` phases, APB reset alone
        against pending reads and writes, then an access in the first cycle
-       after each release (run ``bench1``)
+       after each release (run ``r34``)
    * - R6
      - A 4-bit tristate word shifted over 10 data bits runs out after 4, and
        ``pad_t`` takes the fill value, so a pin set to release a shared bus
@@ -117,8 +119,9 @@ the word open.
        but not the same on every pin and ratio. Only a per-pin FIFO could
        equalize it, which the requirements rule out, so the spread stands as
        a listed miss.
-     - Bench run ``slip``: slips 0, 1, R/2 and R-1 at DDR 4, DDR 10 and
-       SDR 10, latency unchanged (run ``bench1``)
+     - Bench runs ``latency`` (pin ``p`` at slip ``p mod R`` at every ratio)
+       and ``slip``: 2.20 to 3.50 word cycles, none over 4; the bank's goal
+       on the spread stays open in ``signoff/pending`` (run ``r34``)
    * - R8
      - The APB bus, about 88 wires, was to run from the north-edge pins to
        registers in the south tier through one 20 um channel of 64 vertical
