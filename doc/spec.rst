@@ -153,9 +153,9 @@ in SDR and ``N = R / 2`` in DDR, so DDR takes even ratios only. A pin moves
 On receive, ``pad_i`` passes the receive delay line and is sampled by a
 rising-edge register and, in DDR, a falling-edge register. The deserializer
 shifts one or two bits a cycle into a history of 2R-1 bits. At each word edge
-it takes ``R`` of them as the aligned word, which the PRBS checker reads. The
-word is registered once more at the group's north edge and once in the fabric
-port register, which drives ``fab_rx_data``.
+it takes ``R`` of them as the aligned word, which the PRBS checker reads and
+the group drives to its north edge. The fabric port register at the top
+takes it once more and drives ``fab_rx_data``.
 
 On transmit, the fabric port register takes ``fab_tx_data`` and ``fab_tx_t``
 at a word edge, and the group's input register, which is also the
