@@ -155,6 +155,9 @@ reports name as dirty.
      - 8,062
      - 8,172
 
-Not run on ``r34``: ``make handoff`` and its hand-off SDC check, and
-``check-levels``. The group's netlist of ``r34`` has not been compared with
-another clone's.
+After the run, ``make handoff RUN=r34`` built the hand-off folder, and its
+twelve standalone SDC sessions (both levels, both modes, slow, fast and
+typical) pass against the flow's timing. ``make check-levels`` wrote the
+levels table: flat against sign-off differs by -0.046 ns of setup at ss in
+func mode and at most 0.003 ns of hold at ff. The group's netlist of
+``r34`` has not been compared with another clone's.
