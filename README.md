@@ -81,10 +81,10 @@ runs that decided something, and `runs/signoff.csv` holds the figures of
   cycles. Only a per-pin FIFO could make them equal, which the requirements
   rule out, so the requirement itself is left to the customer
   (`doc/spec.rst`, Latency, word format and bit slip).
-- Mutants survive at both levels, though both are above their limits: ten
+- Mutants survive at both levels, though both are above their limits: eleven
   in the delay lines' stop decoding, and one each in the serializer's
   tristate select, the deserializer's window and the group's error-count
-  summary. The ten delay-line survivors only release forward stages beyond
+  summary. The eleven delay-line survivors only release forward stages beyond
   the selected tap, which the line holds still to save power, so no port
   shows them; the sign-off command did not prove them equivalent. A trial
   that held every tap of every line for three checked word cycles in the
