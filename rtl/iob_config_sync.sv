@@ -63,11 +63,13 @@ module iob_config_sync (
     end
   end
 
+  // Synchronizers of core-side state have no reset, so that presetn does not
+  // hide the core's state in the first pclk cycles after it.
   iob_sync #(
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
   ) u_core_ready_sync (
     .clk(pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d(core_alive),
     .q(core_ready)
   );
@@ -76,7 +78,7 @@ module iob_config_sync (
     .RESET_VALUE(1'b0)
   ) u_ack_sync (
     .clk(pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d(ack),
     .q(ack_seen)
   );
@@ -85,7 +87,7 @@ module iob_config_sync (
     .RESET_VALUE(1'b0)
   ) u_drain_ack_sync (
     .clk(pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d(drain_ack),
     .q(drain_ack_seen)
   );

@@ -2296,6 +2296,7 @@ module iob_bank_tb;
     if (phase_cases < 12) begin
       fail($sformatf("core reset met a pending access in only %0d of 16 phases", phase_cases));
     end
+    status_in_core_reset();
     checks_on();
     wait_words(10);
 
@@ -2479,6 +2480,33 @@ module iob_bank_tb;
         end
       end
     end
+  endtask
+
+  // presetn pulses of 1 ns to 200 ns while edge_rst_n is held asserted, each
+  // followed by STATUS reads in the first and the next pclk cycle
+  task automatic status_in_core_reset();
+    longint lengths [6];
+    logic [31:0] status;
+    apb_result_t result;
+    lengths = '{1000, 3300, 27000, 77000, 130000, 200000};
+    core_reset_assert();
+    wait_until_ps(now_ps() + 4 * 40000);
+    for (int i = 0; i < 6; i++) begin
+      read_expect(ADDR_STATUS, 32'h001, 32'hFFFF_FFFF);
+      wait_until_ps(now_ps() + 6100 * i);
+      presetn = 1'b0;
+      wait_until_ps(now_ps() + lengths[i]);
+      presetn = 1'b1;
+      for (int read = 0; read < 2; read++) begin
+        apb_read(ADDR_STATUS, status, result);
+        if (result != APB_OK || status != 32'h001) begin
+          fail($sformatf("STATUS read %0d after %0d ps of presetn with edge_rst_n asserted gives %08h (%s), expected 00000001",
+                         read + 1, lengths[i], status, result.name()));
+        end
+      end
+    end
+    core_reset_release();
+    wait_core_ready();
   endtask
 
   // PRBS checker with a pin held low and injected errors
