@@ -423,9 +423,9 @@ that word is complete. At DDR ratio 4 (22.2 ns words) this is
 the load and SETTLE must be at least 5 (7 at 128 taps). The reset value of 8
 covers every mode at up to 128 taps.
 
-A sweep takes about ``TAPS x (SETTLE + dwell + 5)`` word cycles and the
-read-back about ``4 x (TAPS + 7)`` more, which is close to 5,000 word cycles
-(280 us at DDR ratio 10) at the reset values. The pins keep receiving and
+A sweep takes about ``TAPS x (SETTLE + dwell + 7)`` word cycles and the
+read-back about ``4 x (TAPS + 7)`` more, which is close to 2,700 word cycles
+(150 us at DDR ratio 10) at the reset values. The pins keep receiving and
 transmitting throughout. While a group calibrates, fabric receive-tap steps to
 it are ignored, APB receive-tap writes to it end with PSLVERR, and so does a
 read of its map, so the sequencer's port 0 and the APB's port 1 never meet on
