@@ -502,7 +502,7 @@ Resets
    * - ``edge_rst_n``
      - Every core register takes its reset value: taps 0, slips 0, error counts 0, MODE to DDR ratio 10, calibration aborted. The word divider stops synchronously, so after at most two more pulses in the first three edge-clock cycles ``word_clk`` and ``word_clk_out`` stay low. At power-up with ``edge_rst_n`` asserted they can pulse on each of the first three rising edges of ``edge_clk``. ``pad_o`` is 0, ``pad_t`` is 1 and ``fab_rx_data`` is 0. The fabric ports take no words. Core-side APB accesses end with PSLVERR; APB-side registers work as usual. The SRAMs keep their contents.
    * - ``presetn``
-     - The APB side returns to idle and SCRATCH to 0. The core keeps its configuration and traffic goes on. A core-side request that was pending is completed or dropped by the core. Until a round trip through the core's synchronizers shows that the old request and acknowledge are both low, new core-side accesses wait with ``apb_pready`` low; they then proceed as usual.
+     - The APB side returns to idle and SCRATCH to 0. STATUS keeps showing the core's state, including in the first ``pclk`` cycle after the release. The core keeps its configuration and traffic goes on. A core-side request that was pending is completed or dropped by the core. Until a round trip through the core's synchronizers shows that the old request and acknowledge are both low, new core-side accesses wait with ``apb_pready`` low; they then proceed as usual.
 
 The outputs take their reset values as soon as ``edge_rst_n`` is asserted:
 ``fab_rx_data`` at once, ``pad_o`` and ``pad_t`` after the transmit line's

@@ -466,6 +466,12 @@ hang the bus. The price is that the APB side sees the assertion two or three
 ``pclk`` edges late, and an access acknowledged in that time ends with its
 own response.
 
+The ``pclk`` synchronizers of core-side state (``core_alive``, the
+acknowledge, the drain echo and the calibration busy and done bits) have no
+reset. ``presetn`` restarts only the APB side, so they keep following the core,
+and STATUS gives the core's state in the first ``pclk`` cycle after
+``presetn``.
+
 The request may then still be up when the core leaves reset. The core's
 request synchronizer resets to 1, and the core takes a request only after it
 has seen the request low since its reset, so it never performs an access that
@@ -1039,7 +1045,8 @@ than 4. The workload prints ``FIGURE rx_mbps`` and
        cycle after the release; a 1 ns core reset against a pending TX_TAP
        write at eight edge-clock phases; a core reset against a pending
        access at 16 ``pclk`` phases; STATUS in the first cycle after
-       ``presetn`` during calibration
+       ``presetn`` during calibration and while ``edge_rst_n`` is held
+       asserted
    * - tap write during calibration
      - PSLVERR, tap and map unchanged
    * - PRBS low line
