@@ -645,7 +645,8 @@ module iob_bank_tb;
     return -1;
   endfunction
 
-  always @(posedge word_clk_out) begin : word_edge
+  // In test mode the gates pass every edge-clock cycle, which are not word edges
+  always @(posedge word_clk_out iff !test_mode) begin : word_edge
     longint t;
     longint h;
     longint e;
@@ -729,7 +730,7 @@ module iob_bank_tb;
 
   // The word on fab_rx_data just after a falling edge is the one the fabric
   // takes at the next word edge.
-  always @(negedge word_clk_out) begin : word_fall
+  always @(negedge word_clk_out iff !test_mode) begin : word_fall
     longint n;
     n = word_count + 1;
     if (clock_check && now_ps() - word_ps[word_count % RING] != high_ps) begin
@@ -992,7 +993,7 @@ module iob_bank_tb;
     tx_launched_t[k % RING] = t_words;
   endfunction
 
-  always @(posedge word_clk_out) begin : launch
+  always @(posedge word_clk_out iff !test_mode) begin : launch
     longint k;
     #1;
     k = word_count;
@@ -1512,7 +1513,7 @@ module iob_bank_tb;
         if (fab_rx_data != '0) begin
           fail("fab_rx_data not 0 while edge_rst_n is asserted");
         end
-        if (now_ps() > reset_asserted_ps + 4 * period_ps && word_clk_out) begin
+        if (now_ps() > reset_asserted_ps + 4 * period_ps && word_clk_out && !test_mode) begin
           fail("word_clk_out high while edge_rst_n is asserted");
         end
       end
@@ -2297,6 +2298,7 @@ module iob_bank_tb;
       fail($sformatf("core reset met a pending access in only %0d of 16 phases", phase_cases));
     end
     status_in_core_reset();
+    apb_reset_in_test_mode();
     checks_on();
     wait_words(10);
 
@@ -2505,6 +2507,38 @@ module iob_bank_tb;
         end
       end
     end
+    core_reset_release();
+    wait_core_ready();
+  endtask
+
+  // In test mode both reset synchronizers pass their ports straight through.
+  // With edge_rst_n held asserted STATUS must show the core in reset, and a
+  // presetn pulse must clear SCRATCH before the first access after it.
+  task automatic apb_reset_in_test_mode();
+    logic [31:0] data;
+    apb_result_t result;
+    core_reset_assert();
+    @(negedge edge_clk);
+    #1;
+    test_mode = 1'b1;
+    wait_until_ps(now_ps() + 4 * 40000);
+    read_expect(ADDR_STATUS, 32'h001, 32'hFFFF_FFFF);
+    write_ok(ADDR_SCRATCH, 32'h5A5A_C3C3);
+    read_expect(ADDR_SCRATCH, 32'h5A5A_C3C3, 32'hFFFF_FFFF);
+    wait_until_ps(now_ps() + 13000);
+    presetn = 1'b0;
+    wait_until_ps(now_ps() + 20000);
+    presetn = 1'b1;
+    apb_read(ADDR_SCRATCH, data, result);
+    if (result != APB_OK || data != 32'h0) begin
+      fail($sformatf("SCRATCH reads %08h (%s) in the first pclk cycle after presetn in test mode, expected 0",
+                     data, result.name()));
+    end
+    read_expect(ADDR_STATUS, 32'h001, 32'hFFFF_FFFF);
+    @(negedge edge_clk);
+    #1;
+    test_mode = 1'b0;
+    wait_until_ps(now_ps() + 4 * period_ps);
     core_reset_release();
     wait_core_ready();
   endtask
