@@ -1,4 +1,4 @@
-# iob_bank clock work in the ECO's clock step
+# iob_bank work in the ECO's clock step
 #
 # Signal nets whose driver is the largest buffer
 # The slow step sizes up a buffer that drives a pin over the slew limit. Where
@@ -584,4 +584,64 @@ if {$aim - $port_edge <= 0.02} {
     replace_cell $name sky130_fd_sc_hd__clkbuf_$size
     puts [format "Forwarded clock: %s (clkbuf_%d) added ahead of the port, word_clk_out %.3f ns" $name $size $edge]
   }
+}
+
+# Delay cells on the reset into the groups
+# The tree stage's hold repair can put a delay cell on a reset
+# synchronizer's output for the scan path to the next flop of its chain, and
+# hang the reset's own loads behind it. In run r36 hold10667 (dlygate4sd3_1,
+# 1.24 ns at ss) sat between u_edge_reset_sync.stage[3] and the test-mode mux
+# that drives every core_rst_n, and flat timing missed the recovery of group
+# 3's word registers by 0.274 ns, while the bank's own timing read +0.294 ns
+# at u_group3/core_rst_n. On a path through eco_merge_through_pins under
+# eco_merge_through_margin_ns, the pin after a delay cell goes back to the
+# cell's input net, and the cell keeps its other loads.
+set delay_moves {}
+set through [get_pins -quiet $eco_merge_through_pins]
+if {[llength $through]} {
+  foreach path [find_timing_paths -path_delay max -through $through \
+      -group_path_count [llength $through] -endpoint_path_count 1 -slack_max $eco_merge_through_margin_ns] {
+    set delay_output ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$delay_output ne ""} {
+        lappend delay_moves [list $delay_output [sta::sta_to_db_pin $pin]]
+        set delay_output ""
+      }
+      if {[get_property $pin direction] eq "output" && ![catch {get_cells -of_objects $pin} cell] && $cell ne ""
+          && [regexp {__dlygate|__dlymetal} [get_property $cell ref_name]]} {
+        set delay_output [sta::sta_to_db_pin $pin]
+      }
+    }
+  }
+}
+foreach move [lsort -unique $delay_moves] {
+  lassign $move output_iterm load_iterm
+  set output_net [$output_iterm getNet]
+  if {[$load_iterm getNet] ne $output_net} {
+    continue
+  }
+  set inst [$output_iterm getInst]
+  set input_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  set loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set load_name [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]
+  if {$input_net eq "" || $loads < 2} {
+    puts "Delay cell [$inst getName]: $load_name is its only load, left as it is"
+    continue
+  }
+  $load_iterm disconnect
+  $load_iterm connect $input_net
+  lappend ::reroute_nets [$output_net getName] [$input_net getName]
+  puts [format "Delay cell %s (%s): %s taken back to net %s, %d loads left on the cell" \
+    [$inst getName] [[$inst getMaster] getName] $load_name [$input_net getName] [expr {$loads - 1}]]
 }
