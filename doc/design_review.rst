@@ -62,7 +62,7 @@ the word open.
        latency is 3 word cycles everywhere. Receive is settled by R7.
      - Bench run ``latency`` at every ratio, SDR and DDR, and every other
        run print 3 transmit cycles; the transmit goals pass in the bank's
-       sign-off (run ``r34``)
+       sign-off (run ``r36e``)
    * - R4
      - The last stage of the ``edge_rst_n`` synchronizer becomes a scan
        flop. A 0 shifted into it clears every resettable flop, and the flush
@@ -93,7 +93,8 @@ the word open.
        against a pending TX_TAP write at eight edge-clock phases, a core
        reset against a pending access at 16 ``pclk`` phases, APB reset alone
        against pending reads and writes, then an access in the first cycle
-       after each release (run ``r34``)
+       after each release; STATUS in the first cycle after a ``presetn``
+       pulse while ``edge_rst_n`` is held asserted (run ``r36e``)
    * - R6
      - A 4-bit tristate word shifted over 10 data bits runs out after 4, and
        ``pad_t`` takes the fill value, so a pin set to release a shared bus
@@ -121,7 +122,7 @@ the word open.
        a listed miss.
      - Bench runs ``latency`` (pin ``p`` at slip ``p mod R`` at every ratio)
        and ``slip``: 2.20 to 3.50 word cycles, none over 4; the bank's goal
-       on the spread stays open in ``signoff/pending`` (run ``r34``)
+       on the spread stays open in ``signoff/pending`` (run ``r36e``)
    * - R8
      - The APB bus, about 88 wires, was to run from the north-edge pins to
        registers in the south tier through one 20 um channel of 64 vertical

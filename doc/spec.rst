@@ -755,6 +755,14 @@ routed figure, since a repeater on a pad path can cost more than the slew
 it mends (0.14 ns for a 0.750 ns slew at a tap-0 cell of the group, run
 ``r7``).
 
+The group views time ``core_rst_n`` against ``edge_clk`` only, so the bank's
+own timing reads the reset into the groups' word registers better than flat
+timing does. The bank's clock step therefore looks at every path through a
+group's ``core_rst_n`` within 0.45 ns of failing. Where the tree stage's hold
+repair has put a delay cell on such a path for a scan data pin beside it, the
+path's next pin goes back to the cell's input net and the cell keeps the scan
+pin.
+
 Each step routes only the nets on the cells that it changed, and the steps
 repeat in rounds until one changes nothing. In a new session on the routed
 bank the detailed router finds no access point at the reset pins of a few

@@ -105,3 +105,5 @@ r32,168f978,both,"make signoff from a clean clone at 301c0de, brought to fd4552f
 r33,da68833,both,make signoff from a clean clone (bench before the tests were merged),,,,0,0,,"group SIGNOFF FAIL: every bench run on the old first-word check; clocks: port skew 0.388 ns at ss (g_pin[10] data_odd on branch net clkbuf_3_4_0, 2.278 against mean 2.667) and clock slew 218 ps at tt (g_pin[3] history[17] on branch net clkbuf_3_0_0); flow at 6_final setup +0.086 ns ss, hold +0.039 ns ff. Bank routed (setup +0.079 ns ss, hold +0.052 ns ff) and its ECO stopped in the first clock step (ODB-0440: a register moved onto the missing output net of dummy load clkload70), so no bank sign-off (runs/closure_r34.rst)"
 e33,636271d,both,trial: first ECO clock step at 4 threads on r33's routes of both levels,,,,,,,"bank clock step runs through (two far buffers, no error); group clock step moves data_odd and history[17] to their nearest leaves; crossing entry of the mended bridge passes on the synthesized bank (11 of 11) and fails on the RTL before the mend (u_core_ready_sync.meta and core_ready unlisted)"
 r34,636271d,both,"make signoff from a clean clone at 636271d, brought to e390428 and 322aa9d (tb only) while the bank was built",0.113,0.0,0.056,0,0,224508,"group SIGNOFF PASS (setup +0.081 ns ss at pad_t[4], hold +0.036 ns ff, clock slew 121 ps at tt, port skew 0.085 ns at ss); bank SIGNOFF OPEN, only the pending receive latency spread open (1.20 word cycles against 0; receive 2.30 to 3.50 by run maximum, 2.20 to 3.50 over pins), setup +0.113 ns ss at pad_i[21], hold +0.056 ns ff; figures recorded with --record at both levels (runs/closure_r34.rst)"
+r36,263cf3f,both,make signoff from a clean clone at 263cf3f,0.195,0.0,0.045,0,0,226524,"group identical to r34's (netlists, DEF, LEF and Liberty views byte for byte; GDS apart from its dates), SIGNOFF PASS; bank route setup +0.103 ns ss; bank SIGNOFF OPEN, only the pending receive latency spread open (setup +0.195 ns ss, hold +0.045 ns ff); check-flat FAIL: func ss -0.274 ns on 20 recoveries of group 3's word registers, all through hold10667 (dlygate4sd3_1, 1.24 ns) between u_edge_reset_sync.stage[3] and the core_rst_n mux; bank mutant survivor 110, the APB reset's test-mode bypass (runs/closure_r36.rst)"
+r36e,f2af6d2,iob_bank,"make signoff again in r36's clone brought to f2af6d2: the bank's ECO and later stages built again",0.185,0.0,0.045,0,0,226529,"ECO clock step takes _9855_/A0 back to u_edge_reset_sync.stage[3] from hold10667; group SIGNOFF PASS (setup +0.081 ns ss, hold +0.036 ns ff); bank SIGNOFF OPEN, only the receive latency spread open (setup +0.185 ns ss at pad_i[7], hold +0.045 ns ff); FLAT PASS (func +0.108 ns ss, hold +0.048 ns ff); CLOCK PASS (insertion 4.927 ns, skew 0.587 ns ss and 0.231 ns ff, I/O registers within 0.103 ns of T, word_clk_out 0.244 ns after the fabric mean); every own check passes; bank mutants 93.3% and 80%; bank figures recorded with --record"

@@ -3,21 +3,21 @@ iob_bank,bench_rx_latency_cycles,2.3
 iob_bank,bench_rx_mbps,11519.1
 iob_bank,bench_tx_latency_cycles,3
 iob_bank,bench_tx_mbps,11519.1
-iob_bank,cell_area_um2,224508
+iob_bank,cell_area_um2,226529
 iob_bank,core_area_um2,3.74309e+06
 iob_bank,die_area_um2,3.84812e+06
 iob_bank,excepted_endpoints,538
 iob_bank,exceptions,15
-iob_bank,hold_slack_ns,0.056409
+iob_bank,hold_slack_ns,0.045227
 iob_bank,max_delays_ns,61.111
 iob_bank,period_ns,11.111
-iob_bank,power_mw,89.3152
+iob_bank,power_mw,89.4423
 iob_bank,rx_latency_spread_cycles,1.2
-iob_bank,setup_slack_ns,0.113132
+iob_bank,setup_slack_ns,0.184935
 iob_bank,synth_cells,8172
-iob_bank,timed_endpoints,21225
+iob_bank,timed_endpoints,21219
 iob_bank,tx_latency_spread_cycles,0
-iob_bank,wire_length_um,1.61508e+06
+iob_bank,wire_length_um,1.58733e+06
 iob_group,bench_rx_latency_cycles,2.3
 iob_group,bench_rx_mbps,11519.1
 iob_group,bench_tx_latency_cycles,3

@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `r34`, commit 636271d): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
+The bank after routing (run `r36e`, commit f2af6d2): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -26,17 +26,18 @@ receive latency that is the same on every pin and ratio, and the bank's
 receive latency depends on the ratio and on each pin's slip (see the table
 and `signoff/pending`). Everything else signs off.
 
-Run `r34` is `make signoff` from a clean clone at 8 threads
-(`runs/closure_r34.rst`). It gives SIGNOFF PASS at `iob_group` and SIGNOFF
-OPEN at `iob_bank`, where only the latency spread is open; flat timing passes
-in both modes at ss and ff, the clock report passes, and every own check
-passes. The clone was made at 636271d and brought forward to 322aa9d while
-the bank was built; the commits between change only the bench. The figures
-of both levels were written to `runs/signoff.csv` from `r34`'s build.
+Run `r36e` is `make signoff` at 8 threads in the clone of run `r36` (a clean
+clone at 263cf3f) brought forward to f2af6d2, which built the bank's ECO and
+the stages after it again and left the rest as `r36` built it
+(`runs/closure_r36.rst`). It gives SIGNOFF PASS at `iob_group`
+and SIGNOFF OPEN at `iob_bank`, where only the latency spread is open; flat
+timing passes in both modes at ss and ff, the clock report passes, and every
+own check passes. The bank's figures were written to `runs/signoff.csv` from
+`r36e`'s build; the group's are `r34`'s, which this group repeats exactly.
 
-The RTL was changed after release 1.0 (commits 6c78e07 and da68833) and
-both levels were laid out again from synthesis; no ECO or metal change was
-made, so no ECO script or patch is kept.
+The RTL was changed after release 1.0 (commits 6c78e07, da68833 and
+263cf3f) and both levels were laid out again from synthesis. No ECO patch
+or metal change was made outside the flow's own ECO stage, so none is kept.
 
 At 32 taps a group is 17,555 cells after synthesis, against an estimate of
 14,500; even with no taps it is about 11,900, so 32, the lowest accepted tap
@@ -45,25 +46,25 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.081 ns at ss, hold +0.036 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r34` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.113 ns at ss, hold +0.056 ns at ff (an estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.067 ns at ss and hold +0.054 ns at ff in both modes | `r34` |
-| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | no pin over at either level | `r34` |
-| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r34` |
-| Transmit latency | at most 4 word cycles, from the fabric edge to the first bit out, the same on every pin and ratio | 3.00 on every pin, ratio and run | `r34` |
-| Receive latency | at most 4 word cycles, from the last bit captured to the fabric edge, the same on every pin and ratio | **not met**: 2.20 (SDR 10, slip 0) to 3.50 (DDR 4, slip 3), 2 + (2 + s)/R in SDR and 2 + (3 + s)/R in DDR for slip s; within 4 everywhere, but not the same on every pin and ratio (largest per run 2.30 to 3.50) | `r34` |
-| Group utilization | 50% | 49.1% placed, 54.2% routed | `r34` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `r34` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.906 ns at ss; skew 0.586 ns at ss and 0.227 ns at ff | `r34` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.101 ns at ss and 0.049 ns at ff | `r34` |
-| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.289 ns at ss and 0.097 ns at ff | `r34` |
-| Hold buffers | under 8% of cell area | group 1.12%; bank 2.13% (1,350 top and 4 x 249 group buffers) | `r34` |
-| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r34` |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 241; top: chains of 342 and 343 and one of 138 (`pclk`); every chain returns its flush pattern | `r34` |
-| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.437 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.133 ns (gate level, routed SDF) | `r34` |
-| Four-state reset | no control output unknown | none unknown after release (gate level) | `r34` |
-| SRAM read setup at ss | positive, an estimate | +8.732 ns on the routed bank, worst of the eight read ports | `r34` |
-| Mutants | 85% and 70% | bank 93% and 75%, group 87% and 85% | `r34` |
-| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 97.0% | `r34` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.081 ns at ss, hold +0.036 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r36e` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.185 ns at ss, hold +0.045 ns at ff (an estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.108 ns at ss and hold +0.048 ns at ff in both modes | `r36e` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | no pin over at either level | `r36e` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r36e` |
+| Transmit latency | at most 4 word cycles, from the fabric edge to the first bit out, the same on every pin and ratio | 3.00 on every pin, ratio and run | `r36e` |
+| Receive latency | at most 4 word cycles, from the last bit captured to the fabric edge, the same on every pin and ratio | **not met**: 2.20 (SDR 10, slip 0) to 3.50 (DDR 4, slip 3), 2 + (2 + s)/R in SDR and 2 + (3 + s)/R in DDR for slip s; within 4 everywhere, but not the same on every pin and ratio (largest per run 2.30 to 3.50) | `r36e` |
+| Group utilization | 50% | 49.1% placed, 54.2% routed | `r36e` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r36e` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.927 ns at ss; skew 0.587 ns at ss and 0.231 ns at ff | `r36e` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.103 ns at ss and 0.051 ns at ff | `r36e` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.244 ns at ss and 0.083 ns at ff | `r36e` |
+| Hold buffers | under 8% of cell area | group 1.12%; bank 2.22% (1,457 top and 4 x 249 group buffers) | `r36e` |
+| Static IR drop | 1% group and 2% top | group 0.016% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r36e` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 241; top: chains of 342 and 343 and one of 138 (`pclk`); every chain returns its flush pattern | `r36e` |
+| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.437 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.133 ns (gate level, routed SDF) | `r36e` |
+| Four-state reset | no control output unknown | none unknown after release (gate level) | `r36e` |
+| SRAM read setup at ss | positive, an estimate | +8.976 ns on the routed bank, worst of the eight read ports | `r36e` |
+| Mutants | 85% and 70% | bank 93% and 80%, group 87% and 85% | `r36e` |
+| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 97.4% | `r36e` |
 
 The bank's sign-off figures rest on the groups' timing views and the SRAMs'
 typical-only view, so they are estimates; flat timing reads the groups'
@@ -71,7 +72,7 @@ netlists and SPEF and still the SRAMs' typical view.
 
 Each run is listed in `runs/runs.csv` with its commit; `runs/*.rst` record the
 runs that decided something, and `runs/signoff.csv` holds the figures of
-`r34`'s sign-off at both levels.
+`r36e`'s sign-off at the bank and `r34`'s at the group.
 
 ## Open items
 
@@ -81,16 +82,18 @@ runs that decided something, and `runs/signoff.csv` holds the figures of
   cycles. Only a per-pin FIFO could make them equal, which the requirements
   rule out, so the requirement itself is left to the customer
   (`doc/spec.rst`, Latency, word format and bit slip).
-- Mutants survive at both levels, though both are above their limits: eleven
+- Mutants survive at both levels, though both are above their limits: ten
   in the delay lines' stop decoding, and one each in the serializer's
   tristate select, the deserializer's window and the group's error-count
-  summary. The eleven delay-line survivors only release forward stages beyond
+  summary. The delay-line survivors only release forward stages beyond
   the selected tap, which the line holds still to save power, so no port
   shows them; the sign-off command did not prove them equivalent. A trial
   that held every tap of every line for three checked word cycles in the
-  `taps` run killed none of them and was not kept.
-- `r34` was brought forward during the run (bench files only), and no
-  second clean run has been made at the final commit.
+  `taps` run killed none of the eleven that run `r34` left, and was not kept.
+- `r36e` was built in `r36`'s clone after it was brought forward, and only
+  the bank's ECO and later stages were built again; no clean clone has been
+  built at the final commit. The group repeated exactly between the clean
+  clones of `r34` and `r36`.
 
 ## Releases
 
@@ -103,10 +106,10 @@ is no release after 1.0, because `signoff run --release` needs nothing open.
 
 ## RTL
 
-The RTL was last changed in commit da68833. The group is 17,718 cells after
+The RTL was last changed in commit 263cf3f. The group is 17,718 cells after
 synthesis; coverage over all bench runs is 100% of lines and 98.3% of
-branches at the group and 99.3% and 97.0% at the bank; mutants are caught at
-87% (control 85%) at the group and 93% (control 75%) at the bank.
+branches at the group and 99.3% and 97.4% at the bank; mutants are caught at
+87% (control 85%) at the group and 93% (control 80%) at the bank.
 
 ## Building and testing
 
