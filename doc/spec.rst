@@ -466,7 +466,7 @@ hang the bus. The price is that the APB side sees the assertion two or three
 ``pclk`` edges late, and an access acknowledged in that time ends with its
 own response.
 
-The ``pclk`` synchronizers of core-side state (``core_alive``, the
+The ``pclk`` synchronizers that sample core-side state (``core_alive``, the
 acknowledge, the drain echo and the calibration busy and done bits) have no
 reset. ``presetn`` restarts only the APB side, so they keep following the core,
 and STATUS gives the core's state in the first ``pclk`` cycle after
