@@ -112,6 +112,12 @@ group's rows are ``r34``'s, whose figures this group repeats exactly.
      - 93.3%, 75%
      - 93.3%, 80%
 
+On the same build, ``make handoff RUN=r36e`` wrote the hand-off folder and
+its MANIFEST, and its twelve standalone SDC sessions (two levels, two modes,
+three corners) each printed HANDOFF SDC PASS. ``make check-levels`` put flat
+timing within 0.077 ns of the bank's sign-off in every mode and corner
+(func at ss: +0.185 ns by the views, +0.108 ns flat).
+
 Not run: a clean clone at f2af6d2. The group's stages and the bank's stages
 up to the route were not built again in the ECO pass, and the first pass
 showed only that the group repeats between two clones.
