@@ -303,7 +303,7 @@ pictures:
 # change that moves the figures.
 SIGNOFF_CORES ?= 8
 own_checks := check-scan check-scan-bank check-reset-x check-delay-line-sim check-delay-line-sta \
-  check-layout check-sram-read check-flat clock-report check-antenna-gds
+  check-layout check-sram-read check-pad-wires clock-report check-flat check-antenna-gds
 .PHONY: signoff
 signoff:
 	@failed=""; \

@@ -7,6 +7,7 @@ set insertion_limit 6.0
 set skew_limit 0.7
 set pad_window 0.15
 set forwarded_window 0.3
+set reference_window 0.1
 set failures {}
 
 proc stats {values} {
@@ -188,6 +189,44 @@ foreach corner $measured {
   append line [format " |    %6s %7s %7s %7s %7s" "" "" [ns $pad_mean($corner)] "" ""]
 }
 lappend lines $line
+lappend lines ""
+
+# Top's edge registers against the groups' edge registers
+# The pad budgets count from the mean arrival of the edge registers that a
+# session times. With the groups as views those are the top's alone, so the
+# top's must arrive with the groups' for the bank's own timing of the pad
+# ports to agree with flat timing.
+lappend lines [format "%-6s %10s %10s %11s" corner "top edge" "group edge" difference]
+foreach corner $measured {
+  set name [dict get $corner_names $corner]
+  set top_values {}
+  set group_values {}
+  foreach kind {register pad fabric} {
+    foreach row [rows $corner $kind] {
+      lassign $row owner clock time
+      if {$clock ne "edge_clk"} {
+        continue
+      }
+      if {$owner eq "top"} {
+        lappend top_values $time
+      } else {
+        lappend group_values $time
+      }
+    }
+  }
+  set top_mean [lindex [stats $top_values] 2]
+  set group_mean [lindex [stats $group_values] 2]
+  if {$top_mean eq "" || $group_mean eq ""} {
+    lappend failures "$name: the top's or the groups' edge registers not measured"
+    continue
+  }
+  set difference [expr {$top_mean - $group_mean}]
+  lappend lines [format "%-6s %10.3f %10.3f %11.3f" $name $top_mean $group_mean $difference]
+  if {abs($difference) > $reference_window} {
+    lappend failures [format "%s: top's edge registers %+.3f ns off the groups' edge registers' mean %.3f ns, limit %.2f ns" \
+      $name $difference $group_mean $reference_window]
+  }
+}
 lappend lines ""
 
 # Forwarded word clock against the fabric port registers

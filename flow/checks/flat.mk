@@ -87,7 +87,8 @@ clock-report: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST)
 
 # The report must fail at ss when u_group1's clock pin is driven through four
 # delay cells, with u_group1's I/O registers late against T and no other
-# group's, must stop when the bank netlist is missing, and must fail when the
+# group's and the top's edge registers early against the groups', must stop
+# when the bank netlist is missing, and must fail when the
 # bank's SPEF is missing. The other groups
 # fail too, early, since T moves by a quarter of the delay.
 clock-report-selftest: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST)
@@ -101,6 +102,7 @@ clock-report-selftest: $(FLAT_BANK_NETLIST) $(FLAT_GROUP_NETLIST)
 	@grep -q "^CLOCK FAIL" $(flat_dir)/selftest_clock.log
 	@grep -q "^FAIL ss: I/O registers of u_group1 up to +" $(flat_dir)/selftest_clock.log
 	@! grep -q "^FAIL ss: I/O registers of u_group[023] up to +" $(flat_dir)/selftest_clock.log
+	@grep -q "^FAIL ss: top's edge registers -" $(flat_dir)/selftest_clock.log
 	@echo "clock report fails on u_group1's slowed clock pin, as it must"
 	@rm -rf $(flat_dir)/selftest_missing && mkdir -p $(flat_dir)/selftest_missing
 	@if ( $(call flat_session,flow/checks/clock_report.tcl,$(flat_dir)/selftest_missing,func,slow, \

@@ -99,6 +99,32 @@ check-sram-read-selftest:
 	@grep -q "^SRAM READ FAIL" $(layout_dir)/sram_read_unconstrained.txt
 	@echo "SRAM read check fails on the 6 ns word clock and on the cut read port, as it must"
 
+# Top's part of every pad path at ss, from the group pin to the port
+pad_wires = BUILD_DIR=$(BUILD_DIR) LEVEL=iob_bank CORNER=slow THREADS=$(LAYOUT_THREADS) \
+  ODB=$(bank_dir)/6_final.odb $(OPENROAD) -no_init -exit flow/checks/pad_wires.tcl
+
+.PHONY: check-pad-wires check-pad-wires-selftest
+check-pad-wires:
+	@mkdir -p $(layout_dir)
+	SDC_FILES="$(bank_sdc)" SPEF=$(bank_dir)/6_final.slow.spef $(pad_wires) > $(layout_dir)/pad_wires.txt 2>&1 || true
+	@grep "^FAIL\|^Worst\|^PAD" $(layout_dir)/pad_wires.txt || tail -5 $(layout_dir)/pad_wires.txt
+	@grep -q "^PAD WIRES PASS" $(layout_dir)/pad_wires.txt
+
+# A 0.4 pF load on pad_o[24] must fail that port alone, and a missing SPEF
+# must fail the check.
+check-pad-wires-selftest:
+	@mkdir -p $(layout_dir)
+	SDC_FILES="$(bank_sdc) tests/cases/pad_wires_damage.sdc" SPEF=$(bank_dir)/6_final.slow.spef \
+	  $(pad_wires) > $(layout_dir)/pad_wires_damaged.txt 2>&1 || true
+	@grep "^FAIL\|^PAD" $(layout_dir)/pad_wires_damaged.txt || true
+	@grep -q '^FAIL pad_wires pad_o\[24\]: ' $(layout_dir)/pad_wires_damaged.txt
+	@test "$$(grep -c '^FAIL' $(layout_dir)/pad_wires_damaged.txt)" = 1
+	@grep -q "^PAD WIRES FAIL" $(layout_dir)/pad_wires_damaged.txt
+	SDC_FILES="$(bank_sdc)" SPEF=$(layout_dir)/missing.spef $(pad_wires) > $(layout_dir)/pad_wires_missing.txt 2>&1 || true
+	@grep -q "^FAIL pad_wires no SPEF" $(layout_dir)/pad_wires_missing.txt
+	@grep -q "^PAD WIRES FAIL" $(layout_dir)/pad_wires_missing.txt
+	@echo "pad wire check fails on the loaded pad_o[24] and without a SPEF, as it must"
+
 # Antenna ratios on each level's GDS by the technology LEF's rules, with the
 # metal and gates inside the groups and SRAMs. Sign-off's check_antennas sees
 # a macro only through its abstract.

@@ -454,6 +454,68 @@ if {[spread $registers] > $eco_group_tolerance_ns} {
   }
 }
 
+# Top's edge registers against the groups' registers
+# The pad budgets count from the mean arrival of the edge registers that the
+# bank times. On the groups' views those are the top's own, in flat timing
+# nearly all are the groups'. In run r39 the top's edge registers came out
+# 0.224 ns after the groups' at ss (4.784 against 4.560 ns), the views timed
+# every pad output about 0.33 ns better than flat timing, and pad_o[24]
+# passed the bank at +0.311 ns and failed flat at -0.050 ns. While the mean
+# of an edge root's registers lies more than eco_edge_tolerance_ns from the
+# groups' registers, one padding cell ahead of that root a round takes the
+# delay cell that brings them closest. A padding cell on a ruled trunk net
+# is left, because that net would be routed again.
+set edge_pad_masters {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
+set group_mean [expr {[tcl::mathop::+ {*}[dict values [group_registers]]] / [llength $group_pins]}]
+foreach root {top_edge_root top_edge_north} {
+  if {[$block findInst $root] eq "NULL"} {
+    continue
+  }
+  set sinks [tree_sinks [get_nets ${root}_clk]]
+  set tier_mean [mean_arrival $sinks]
+  puts [format "Top edge registers on %s: mean %.3f ns, groups' registers %.3f ns" $root $tier_mean $group_mean]
+  if {abs($tier_mean - $group_mean) <= $eco_edge_tolerance_ns} {
+    continue
+  }
+  set best [list {} {} [expr {abs($tier_mean - $group_mean)}] $tier_mean]
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![regexp "^${root}_pad\\d+\$" $cell]} {
+      continue
+    }
+    set ruled 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getNonDefaultRule] ne "NULL"} {
+        set ruled 1
+      }
+    }
+    if {$ruled} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    foreach name $edge_pad_masters {
+      set master sky130_fd_sc_hd__$name
+      if {$master eq $original} {
+        continue
+      }
+      replace_cell $cell $master
+      set trial [mean_arrival $sinks]
+      set slew [get_property [get_pins $cell/X] slew_max_rise]
+      if {$slew <= $eco_clock_slew_ns && abs($trial - $group_mean) < [lindex $best 2] - 0.01} {
+        set best [list $cell $master [expr {abs($trial - $group_mean)}] $trial]
+      }
+    }
+    replace_cell $cell $original
+  }
+  lassign $best cell master miss trial
+  if {$cell eq ""} {
+    puts "Top edge registers on $root: no padding cell brings them closer"
+  } else {
+    replace_cell $cell $master
+    puts [format "Top edge registers on %s: %s now %s, mean %.3f ns" $root $cell $master $trial]
+  }
+}
+
 # Forwarded word clock
 # Flat timing in shift mode counts the output hold of word_clk_out from the
 # mean of every edge register of the bank, most of them the groups'. In run

@@ -1,17 +1,21 @@
-# Pad wires of the slices above an SRAM: a repeater at the corner
+# Pad wires: one port buffer at the foot of each corridor
 #
-# The pad pins of a slice above an SRAM stand at the foot of the nearer
-# corridor (floorplan.tcl), so the top wire runs along the lane over the SRAM
-# and turns down the corridor. With one net from the lane to the port
-# buffer, the first global route of run b10 took pad_o[24] west round SRAM 1
-# to its port on the SRAM's east side; electrical repair then put its
-# repeaters on that route, and the top wire took 1.50 ns against the 0.8 ns
-# of the budgets (setup -0.310 ns at ss). A repeater at the corner, in the
-# lane straight above the port, splits that net into a run along the lane
-# and a run down the corridor, neither of which has a way round the SRAM.
+# A pad wire runs from its group pin down to the lane between the groups and
+# the SRAMs, along the lane to the foot of its corridor where the slice sits
+# over an SRAM, and down the corridor to its pin. Each port's buffer is
+# placed in the lane straight above its pin, at the corner, so the run along
+# the lane and the run down the corridor are separate nets with no way round
+# an SRAM, and the top's part of the path is one buffer and two wires.
+# The repeaters and delay cells that earlier stages put on the chain between
+# the port buffer and the group pin are taken out, and the route stage's
+# repair adds what hold still needs. In run r39 placement had left pad_o[24]'s port buffer
+# 219 um west of its pin under SRAM 1, behind a corner repeater, and the top
+# wire took 1.03 ns at ss against the 0.8 ns of the budgets; pad_i[22] passed
+# its port buffer, a repeater beside the corner and the corner repeater,
+# 0.88 ns.
 #
 # Sourced by route.tcl before global routing, with the design's timing
-# loaded. Sets ::pad_corner_count.
+# loaded. Sets ::pad_port_count.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,92 +39,94 @@ if {$sram_top == 0 || $group_bottom eq ""} {
 }
 set lane_y [expr {($sram_top + $group_bottom) / 2}]
 
-proc pad_iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return [list $x $y]
-}
-
-# The pins of a net, as {x y} pairs, ports included
-proc pad_net_points {net} {
-  set points {}
+# The signal loads and drivers on a net other than one instance
+proc pad_other_iterms {net inst} {
+  set found {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
+    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
     }
-    lappend points [pad_iterm_xy $iterm]
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return $points
+  return $found
 }
 
-# The next net from a buffer on a single-fanout chain, or "" at a block
-proc pad_next_net {net from_inst} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $from_inst || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-      return ""
-    }
-    foreach other [$inst getITerms] {
-      set other_net [$other getNet]
-      if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] eq "SIGNAL"} {
-        return [list $other_net $inst]
-      }
-    }
+# The buffer's pin on the far side from the port
+proc pad_far_net {buffer direction} {
+  set pin [expr {$direction eq "INPUT" ? "X" : "A"}]
+  set iterm [$buffer findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "pad_paths: [$buffer getName] has no net on $pin"
   }
-  return ""
+  return [$iterm getNet]
 }
 
-set ::pad_corner_count 0
+# Each port's buffer, and the repeaters between it and the group pin
+set port_buffers {}
+set chains {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {![string match pad_* $port]} {
     continue
   }
-  set box [$bterm getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-
-  # Walk from the port towards the group pin and take the net that crosses
-  # the SRAMs' top edge
-  set net [$bterm getNet]
-  set from ""
-  set crossing ""
-  for {set hop 0} {$hop < 12 && $net ne ""} {incr hop} {
-    set ys [lmap point [pad_net_points $net] {lindex $point 1}]
-    set xs [lmap point [pad_net_points $net] {lindex $point 0}]
-    if {[tcl::mathfunc::min {*}$ys] < $sram_top && [tcl::mathfunc::max {*}$ys] > $sram_top} {
-      set crossing $net
+  set direction [$bterm getIoType]
+  set port_iterms [pad_other_iterms [$bterm getNet] ""]
+  if {[llength $port_iterms] != 1} {
+    error "pad_paths: $port has [llength $port_iterms] pins on its net, one port buffer expected"
+  }
+  set buffer [[lindex $port_iterms 0] getInst]
+  if {![regexp {__(clk)?buf_\d+$} [[$buffer getMaster] getName]]} {
+    error "pad_paths: $port ends on [$buffer getName] ([[$buffer getMaster] getName]), no buffer"
+  }
+  set current $buffer
+  while 1 {
+    set far [pad_other_iterms [pad_far_net $current $direction] $current]
+    if {[llength $far] != 1} {
+      error "pad_paths: $port fans out to [llength $far] pins after [$current getName]"
+    }
+    set next [[lindex $far 0] getInst]
+    if {[[$next getMaster] isBlock]} {
       break
     }
-    lassign [pad_next_net $net $from] net from
+    if {![regexp {__(clkbuf|buf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$next getMaster] getName]]} {
+      error "pad_paths: $port passes [$next getName] ([[$next getMaster] getName]) on its way to its group"
+    }
+    lappend chains [$next getName]
+    set current $next
   }
-  if {$crossing eq ""} {
-    continue
+  dict set port_buffers $port [$buffer getName]
+}
+
+# Repeaters out, in one call, since the resizer refuses a second one on
+# parasitics that the first has made stale
+if {[llength $chains]} {
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$chains
+  if {[llength [$block getInsts]] != $before - [llength $chains]} {
+    error "pad_paths: [expr {$before - [llength [$block getInsts]]}] cells taken out, [llength $chains] repeaters expected"
   }
-  # Only where the lane run is long: the upper pin away from the corridor
-  set upper_x ""
-  foreach point [pad_net_points $crossing] {
-    lassign $point x y
-    if {$y > $sram_top} {
-      set upper_x $x
+  foreach name $chains {
+    if {[$block findInst $name] ne "NULL"} {
+      error "pad_paths: repeater $name was not taken out"
     }
   }
-  if {abs($upper_x - $port_x) < 40 * $dbu} {
-    continue
-  }
-  set name [string map {"\[" _ "\]" ""} $port]
-  insert_buffer -buffer_cell $pad_corner_buffer -net [$crossing getName] \
-    -location [list [expr {double($port_x) / $dbu}] [expr {double($lane_y) / $dbu}]] \
-    -buffer_name pad_corner_${name}_ -net_name pad_corner_${name}_net_
-  incr ::pad_corner_count
 }
-puts "Pad corners: $::pad_corner_count repeaters at y [expr {double($lane_y) / $dbu}] um"
+
+# Port buffers at the corners
+set port_master [[ord::get_db] findMaster $pad_port_buffer]
+dict for {port name} $port_buffers {
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    error "pad_paths: port buffer $name of $port is gone ([expr {$name in $chains ? "listed as a repeater" : "not listed"}])"
+  }
+  if {[$buffer getMaster] ne $port_master} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$pad_port_buffer] 0]
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$port_master getWidth] / 2}]
+  set y [expr {$lane_y - [$port_master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set ::pad_port_count [dict size $port_buffers]
+detailed_placement
+puts "Pad ports: $::pad_port_count buffers at the corridor feet, y [expr {double($lane_y) / $dbu}] um, [llength $chains] repeaters taken out"

@@ -200,6 +200,10 @@ set eco_macro_output_load_pf [dict create $eye_ram_master 0.0262]
 # group's own I/O registers spread 0.30 ns, so group 3, 0.027 ns early,
 # took them to 0.151 ns under the mean.
 set eco_group_tolerance_ns 0.015
+# The top's edge registers are held within this distance of the groups'
+# registers' mean at ss, since the pad budgets count from them on the
+# groups' views (flow/iob_bank/eco_clock.tcl).
+set eco_edge_tolerance_ns 0.05
 # The groups' earliest registers are brought within this window of the
 # top's latest sink, which keeps 0.05 ns of the 0.7 ns skew limit for the
 # routes that the sizing changes.
@@ -225,10 +229,10 @@ set route_second_repair 1
 # the global route had not ended after 35 minutes (each repeater routes its
 # nets again), so the slew misses that the diode rounds leave (42 pins in run
 # b10) go to the ECO, which repairs them on the extraction.
-# A repeater at the corner of each pad wire that runs along the lane over an
-# SRAM to the foot of its corridor
+# Each pad port's buffer at the corner of its wire, in the lane straight
+# above its pin
 set route_pad_paths_tcl flow/iob_bank/pad_paths.tcl
-set pad_corner_buffer sky130_fd_sc_hd__buf_8
+set pad_port_buffer sky130_fd_sc_hd__buf_8
 # Hold at ss after balancing, which moves the top's early leaves later
 set route_hold_margin_ns 0.05
 set clock_route_layers {met3 met5}

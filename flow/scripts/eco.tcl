@@ -155,9 +155,6 @@ if {$step ne "clock" && $corner eq "slow" && [info exists eco_merge_buffer_pairs
       if {![regexp {__buf_(\d+)$} $first_master -> first_drive] || ![regexp {__buf_(\d+)$} $second_master -> second_drive]} {
         continue
       }
-      if {[string match pad_corner_* [get_full_name $second]]} {
-        continue
-      }
       # Antenna diodes on the net between them do not count as loads. In
       # run r31 a diode beside place9688 kept pad_i[54]'s port buffer and
       # its buf_6 apart, and the pad path missed setup by 0.104 ns at ss
