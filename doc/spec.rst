@@ -592,13 +592,18 @@ and met5 runs east to west, so no pad wire can cross an SRAM from north to
 south. A slice over a corridor has its pins directly below it, and the pins of
 slices over an SRAM sit at the foot of the nearer corridor, still in pad
 order. The slice over the middle of an SRAM is 240 um from a corridor, so the
-longest pad wire is about 240 + 470 um, near 0.75 mm. Each such wire gets a
-repeater at its corner, in the lane over the SRAM straight above its pin
+longest pad wire is about 240 + 470 um, near 0.75 mm. Each pad port's buffer
+stands in the lane straight above its pin, at the corner of the wire
 (``flow/iob_bank/pad_paths.tcl``, in the route stage before global routing),
-so that the run along the lane and the run down the corridor are separate
-nets. With one net from the lane to the port buffer, the first global route
-of ``b10`` took ``pad_o[24]`` west round SRAM 1 to its pin on the SRAM's east
-side, and its top wire took 1.50 ns against the 0.8 ns of the budgets.
+and the repeaters that placement put between it and the group pin are taken
+out. The run along the lane and the run down the corridor are then separate
+nets with no way round an SRAM, and the top's part of a pad path is one
+buffer and two wires. On an output the group drives the lane and the port
+buffer (``buf_8``) the corridor, and on an input the pad ring's driver
+drives the corridor and the port buffer the lane. ``check-pad-wires`` holds
+that part of every pad path to the budgets' 0.8 ns at ss (0.84 ns with the
+late derate). Left to placement, ``pad_o[24]``'s port buffer sat 219 um
+west of its pin under SRAM 1 in run ``r39``, and its top part took 1.02 ns.
 
 In R0 the macro has the clock, data and mask pins of port 0 on its south edge
 and the address and controls of port 0 on its west edge. Port 1 has its
@@ -714,6 +719,18 @@ The ECO on the routed database then starts with a clock step at ss. It pads
 the top's leaves once more by their extracted arrival to within 0.5 ns of
 the bank's latest sink, which leaves the top's sinks within 0.59 ns of it.
 The 0.1 ns left under the limit is margin for the extraction of sign-off.
+
+The same step brings the top's edge flops to the groups' registers. With the
+groups as timing views, the pad budgets count from the top's edge flops
+alone, and flat from every edge register of the bank, nearly all of them
+the groups'. The two timings agree on the pad ports only when these arrive
+together. In run ``r39`` the top's edge flops came 0.225 ns after the
+groups' registers at ss, and the views timed every pad output about 0.33 ns
+better than flat timing. While an edge root's flops lie more than 0.05 ns
+from the groups' registers, one clock delay cell ahead of that root a round
+takes the size (``clkdlybuf4s50_1`` down to ``clkdlybuf4s15_1``, or
+``clkbuf_2``) that brings them closest. The clock report fails when they are
+more than 0.1 ns apart.
 
 SRAM clock pins are taken off the word tree before clock tree synthesis and
 connected afterwards to a net of the south word trunk chosen so that the
@@ -1110,7 +1127,14 @@ run once on a damaged input by its self-test target, where it must fail.
        group and of the top, and ``word_clk_out``, at ss and ff
      - insertion over 6.0 ns, bank skew over 0.7 ns, an I/O register more
        than 0.15 ns from ``T``, ``word_clk_out`` more than 0.3 ns from the
-       fabric port registers' mean
+       fabric port registers' mean, the top's edge registers more than 0.1 ns
+       from the groups' edge registers' mean
+   * - ``check-pad-wires``
+     - the top's part of every pad path at ss on the routed bank, from the
+       group pin to the port or from the end of the input delay to the group
+       pin
+     - any over 0.84 ns (0.8 ns of the pad budget and the 5% late derate),
+       or a pad port without a timed path to a group pin
    * - ``check-delay-line-sta``
      - rise and fall through taps 0, 16 and 31 of every line at ss and ff
      - distortion over a quarter of a DDR bit (1.389 ns)
