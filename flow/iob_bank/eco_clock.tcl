@@ -460,11 +460,28 @@ if {[spread $registers] > $eco_group_tolerance_ns} {
 # nearly all are the groups'. In run r39 the top's edge registers came out
 # 0.224 ns after the groups' at ss (4.784 against 4.560 ns), the views timed
 # every pad output about 0.33 ns better than flat timing, and pad_o[24]
-# passed the bank at +0.311 ns and failed flat at -0.050 ns. While the mean
-# of an edge root's registers lies more than eco_edge_tolerance_ns from the
-# groups' registers, one padding cell ahead of that root a round takes the
-# delay cell that brings them closest. A padding cell on a ruled trunk net
-# is left, because that net would be routed again.
+# passed the bank at +0.311 ns and failed flat at -0.050 ns. Each edge
+# root is brought to the groups' registers by itself, since the timing
+# takes the register nearest the mean, and two roots balanced only in sum
+# would leave that register far from it. While a root's registers lie more
+# than eco_edge_tolerance_ns from the groups' registers, one padding cell
+# ahead of that root a round takes the delay cell that brings them closest. The padding cells' nets carry the
+# trunk's wide rule, and a resized cell's nets are routed again, so only a
+# cell between two short nets of its own chain is taken: a long trunk net
+# routed again on its rule had to clear its way through up to 156 other nets
+# (run b13).
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
 set edge_pad_masters {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
 set group_mean [expr {[tcl::mathop::+ {*}[dict values [group_registers]]] / [llength $group_pins]}]
 foreach root {top_edge_root top_edge_north} {
@@ -473,7 +490,8 @@ foreach root {top_edge_root top_edge_north} {
   }
   set sinks [tree_sinks [get_nets ${root}_clk]]
   set tier_mean [mean_arrival $sinks]
-  puts [format "Top edge registers on %s: mean %.3f ns, groups' registers %.3f ns" $root $tier_mean $group_mean]
+  puts [format "Top edge registers on %s: %d, mean %.3f ns, groups' registers %.3f ns" \
+    $root [llength $sinks] $tier_mean $group_mean]
   if {abs($tier_mean - $group_mean) <= $eco_edge_tolerance_ns} {
     continue
   }
@@ -483,13 +501,14 @@ foreach root {top_edge_root top_edge_north} {
     if {![regexp "^${root}_pad\\d+\$" $cell]} {
       continue
     }
-    set ruled 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getNonDefaultRule] ne "NULL"} {
-        set ruled 1
+    set long 0
+    foreach pin {A X} {
+      set net [[$inst findITerm $pin] getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] || [net_span $net] > $eco_edge_pad_span_um} {
+        set long 1
       }
     }
-    if {$ruled} {
+    if {$long} {
       continue
     }
     set original [[$inst getMaster] getName]

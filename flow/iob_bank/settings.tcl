@@ -204,6 +204,8 @@ set eco_group_tolerance_ns 0.015
 # registers' mean at ss, since the pad budgets count from them on the
 # groups' views (flow/iob_bank/eco_clock.tcl).
 set eco_edge_tolerance_ns 0.05
+# A padding cell is resized only where both its nets span less than this
+set eco_edge_pad_span_um 30
 # The groups' earliest registers are brought within this window of the
 # top's latest sink, which keeps 0.05 ns of the 0.7 ns skew limit for the
 # routes that the sizing changes.
