@@ -147,7 +147,7 @@ $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/4_scan.odb $$($(1)_dir)/.stamps/cts
 
 $$($(1)_dir)/.stamps/route: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/route.tcl flow/scripts/report.tcl \
-	  $$(wildcard flow/$(2)/pad_paths.tcl) \
+	  $$(wildcard flow/$(2)/pad_paths.tcl flow/$(2)/pin_diodes.tcl) \
 	  $$(if $$($(1)_balance),flow/scripts/balance.tcl flow/scripts/clock_procs.tcl flow/$(2)/clock_balance.tcl) \
 	  $$($(1)_sdc) constraints/common.tcl, \
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); $$(openroad_version);)

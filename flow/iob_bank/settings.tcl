@@ -235,6 +235,8 @@ set route_second_repair 1
 # above its pin
 set route_pad_paths_tcl flow/iob_bank/pad_paths.tcl
 set pad_port_buffer sky130_fd_sc_hd__buf_8
+# A diode beside each group pin that has no diffusion in the abstract
+set route_pin_diodes_tcl flow/iob_bank/pin_diodes.tcl
 # Hold at ss after balancing, which moves the top's early leaves later
 set route_hold_margin_ns 0.05
 set clock_route_layers {met3 met5}
