@@ -147,7 +147,7 @@ $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/4_scan.odb $$($(1)_dir)/.stamps/cts
 
 $$($(1)_dir)/.stamps/route: FORCE
 	$$(call stamp,flow/platform.tcl flow/scripts/open_corner.tcl flow/scripts/route.tcl flow/scripts/report.tcl \
-	  $$(wildcard flow/$(2)/pad_paths.tcl flow/$(2)/pin_diodes.tcl) \
+	  $$(wildcard flow/$(2)/pad_paths.tcl) \
 	  $$(if $$($(1)_balance),flow/scripts/balance.tcl flow/scripts/clock_procs.tcl flow/$(2)/clock_balance.tcl) \
 	  $$($(1)_sdc) constraints/common.tcl, \
 	  $$(call settings_section,flow/$(2)/settings.tcl,Routing); $$(openroad_version);)
@@ -243,7 +243,7 @@ $(eval $(call view_rules,group,iob_group))
 # Bank, with the groups as hardened blocks
 bank_json := design.json
 bank_floorplan_inputs = $(group_views_dir)/iob_group.lef
-bank_place_inputs = $(filter %.lib,$(group_views))
+bank_place_inputs = $(filter %.lib %.lef,$(group_views)) flow/iob_bank/pin_diodes.tcl
 bank_sdc = constraints/iob_bank.func.sdc
 bank_balance := 1
 # The bank's ECO routes its nets around the fixed wires of every other net

@@ -246,10 +246,12 @@ from ``T``. The group therefore has 3.0 ns outside its pad pins and keeps
 
 The register that a budget counts from depends on how the bank is read. The
 bank's sign-off reads the groups by their views, so the mean is over the
-top's own registers, and for the pads these are the top's 15 edge flops.
-Flat timing counts every register of the bank. The hand-off SDCs are written
-from the flow's session on the routed bank, which also reads the groups by
-their views, so they count as the sign-off does.
+top's own registers, and for the pads these are the top's edge flops.
+Flat timing counts every register of the bank. The two agree because the
+bank's ECO brings the top's edge flops to the groups' registers' mean, and
+the clock report fails when they are more than 0.1 ns apart. The hand-off
+SDCs are written from the flow's session on the routed bank, which also
+reads the groups by their views, so they count as the sign-off does.
 
 .. list-table::
    :header-rows: 1

@@ -1,21 +1,29 @@
-# Diodes beside the group pins that carry no diffusion in the abstract
+# Diodes beside the group input pins that carry no diffusion in the abstract
 #
 # The group's abstract gives a pin diffusion only where a driver or diode
-# joins it on the pin's layer or below (flow/scripts/abstract.tcl), and
-# about 170 of its signal pins have none. While the pin's layer is etched,
-# the top's wire on such a pin then meets the group's own metal and gates
-# with no junction, and the top's antenna check sees only the top's metal:
-# in run r43 the GDS check found u_group0/fab_tx_data[148] at 414 against
-# 400 on met2, of which the top's wire gave 205, while sign-off's check
-# passed. Each such pin's top net gets a diode in the row just outside the
-# group, across from the pin, so that the net has a junction on the lowest
-# layers whatever either level routes.
+# joins it on the pin's layer or below (flow/scripts/abstract.tcl), and 101
+# of its input pins have none. While the pin's layer is etched, the top's
+# wire on such a pin then meets the group's own metal and gates with no
+# junction, and the top's antenna check sees only the top's metal: in run
+# r43 the GDS check found u_group0/fab_tx_data[148] at 414 against 400 on
+# met2, of which the top's wire gave 205, while sign-off's check passed.
+# Each such pin's top net gets a diode in the row just outside the group,
+# across from the pin, so that the net has a junction on the lowest layers
+# whatever either level routes. An output pin without diffusion has its
+# port buffer a few microns inside, so the top's gates on it are all the
+# gates there are, and the top's check sees them.
 #
-# Sourced by route.tcl before global routing. Sets ::pin_diode_count.
+# The diodes go in before global placement and are held through it. Added
+# in the route stage instead (trial r45), 684 of them for every pin without
+# diffusion pushed the cells beside the groups up to 14 um, the ECO's first
+# clock step changed 187 cells, and its routing met a pin without access
+# (DRT-1231).
+#
+# Sourced by place.tcl before global placement. Sets ::pin_diode_count.
 
 set block [ord::get_db_block]
 
-# Signal pins of the abstract without ANTENNADIFFAREA
+# Input signal pins of the abstract without ANTENNADIFFAREA
 set lef_file $group_views/iob_group.lef
 if {![file readable $lef_file]} {
   error "pin_diodes: no group abstract $lef_file"
@@ -27,13 +35,16 @@ while {[gets $channel line] >= 0} {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
     set pin $name
     set signal 1
+    set input 0
     set diffusion 0
   } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND|CLOCK)} $line]} {
     set signal 0
+  } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+INPUT} $line]} {
+    set input 1
   } elseif {$pin ne "" && [regexp {ANTENNADIFFAREA} $line]} {
     set diffusion 1
   } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
-    if {$signal && !$diffusion} {
+    if {$signal && $input && !$diffusion} {
       lappend bare $pin
     }
     set pin ""
@@ -41,10 +52,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {![llength $bare]} {
-  error "pin_diodes: every signal pin of $lef_file has diffusion, or none was read"
+  error "pin_diodes: every input pin of $lef_file has diffusion, or none was read"
 }
 
-set diode_master [[ord::get_db] findMaster $diode_cell]
+set diode_master [[ord::get_db] findMaster $pin_diode_cell]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::pin_diode_count 0
 foreach inst [$block getInsts] {
@@ -70,9 +81,8 @@ foreach inst [$block getInsts] {
     set diode [odb::dbInst_create $block $diode_master pin_diode$::pin_diode_count]
     [$diode findITerm DIODE] connect $net
     $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
-    $diode setPlacementStatus PLACED
+    $diode setPlacementStatus FIRM
     incr ::pin_diode_count
   }
 }
-detailed_placement
-puts "Group pin diodes: $::pin_diode_count, on the [llength $bare] pins of the abstract without diffusion"
+puts "Group pin diodes: $::pin_diode_count, on the [llength $bare] input pins of the abstract without diffusion"

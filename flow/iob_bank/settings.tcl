@@ -91,6 +91,9 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set place_padding 0
 set ocv_derate 0.05
 set place_density 0.55
+# A diode beside each group input pin that has no diffusion in the abstract
+set place_pin_diodes_tcl flow/iob_bank/pin_diodes.tcl
+set pin_diode_cell sky130_fd_sc_hd__diode_2
 # Functional mode holds the test enables, whose nets reach every group and
 # some 3,200 flops. They get their buffer trees in electrical repair. Left
 # free through global placement, the scan enable's net stopped the resizer's
@@ -235,8 +238,6 @@ set route_second_repair 1
 # above its pin
 set route_pad_paths_tcl flow/iob_bank/pad_paths.tcl
 set pad_port_buffer sky130_fd_sc_hd__buf_8
-# A diode beside each group pin that has no diffusion in the abstract
-set route_pin_diodes_tcl flow/iob_bank/pin_diodes.tcl
 # Hold at ss after balancing, which moves the top's early leaves later
 set route_hold_margin_ns 0.05
 set clock_route_layers {met3 met5}

@@ -39,11 +39,6 @@ if {[info exists route_pad_paths_tcl]} {
   source $route_pad_paths_tcl
 }
 
-# Diodes on the hardened blocks' pins, where the level places them
-if {[info exists route_pin_diodes_tcl]} {
-  source $route_pin_diodes_tcl
-}
-
 # Global route
 # Pin access takes much of met1 and met2, so their capacity is cut harder
 # than that of met3 and met4.
