@@ -243,7 +243,7 @@ $(eval $(call view_rules,group,iob_group))
 # Bank, with the groups as hardened blocks
 bank_json := design.json
 bank_floorplan_inputs = $(group_views_dir)/iob_group.lef
-bank_place_inputs = $(filter %.lib %.lef,$(group_views)) flow/iob_bank/pin_diodes.tcl
+bank_place_inputs = $(filter %.lib,$(group_views))
 bank_sdc = constraints/iob_bank.func.sdc
 bank_balance := 1
 # The bank's ECO routes its nets around the fixed wires of every other net

@@ -869,26 +869,14 @@ and the diffusion of its drivers and diodes only where they join the pin on
 the pin's layer or below. A driver that meets a met2 pin only through met4
 does not protect a top wire on that pin until met4 is etched, yet the top's
 checker takes a pin's diffusion for every layer. A pin whose diffusion joins
-higher gets none in the abstract.
+higher gets none in the abstract, and the bank then protects its own gates
+on that net.
 
-The top's checker cannot see the metal and gates inside a group either. A
-top wire on an input pin without diffusion shares, while the pin's layer is
-etched, the group's own metal on that net and every gate behind it, with no
-junction on either side. The bank's placement therefore puts a ``diode_2``
-in the row just outside the group, across from each such pin, on the top's
-net, and holds it there through global placement
-(``flow/iob_bank/pin_diodes.tcl``): 404 on the bank for the abstract's 101
-such input pins. Without them, run ``r43`` had ``u_group0/fab_tx_data[148]``
-at 414 against 400 on met2 in the GDS, of which the top's wire gave 205. An
-output pin without diffusion needs none, because its port buffer sits on the
-pin. The group's metal on the net is then a few microns, and the gates on it
-are the top's own, which the top's check sees.
-
-For the same reason each of the group's output port buffers is placed on
-its pin and held there through global placement
-(``place_output_buffers_at_pins``). The wire from the driving logic to the
-buffer is then the group's own net, which the group's repair sees, and the
-pin's net stays a few microns long. Left to global
+The top's checker cannot see the metal inside a group either, so each of the
+group's output port buffers is placed on its pin and held there through
+global placement (``place_output_buffers_at_pins``). The wire from the
+driving logic to the buffer is then the group's own net, which the group's
+repair sees, and the pin's net stays a few microns long. Left to global
 placement, the buffers of the calibration and status outputs settled beside
 their logic, up to 365 um from the pin, with met3 and met4 inside the group
 that no top check counted.

@@ -482,7 +482,7 @@ proc net_span {net} {
   return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
-set edge_pad_masters {clkdlybuf4s50_1 clkdlybuf4s50_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s18_1 clkdlybuf4s18_2 clkdlybuf4s15_1 clkdlybuf4s15_2 clkbuf_2}
+set edge_pad_masters {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
 set group_mean [expr {[tcl::mathop::+ {*}[dict values [group_registers]]] / [llength $group_pins]}]
 foreach root {top_edge_root top_edge_north} {
   if {[$block findInst $root] eq "NULL"} {

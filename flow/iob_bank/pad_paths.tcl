@@ -39,13 +39,11 @@ if {$sram_top == 0 || $group_bottom eq ""} {
 }
 set lane_y [expr {($sram_top + $group_bottom) / 2}]
 
-# The signal loads and drivers on a net other than one instance, diodes
-# left out
+# The signal loads and drivers on a net other than one instance
 proc pad_other_iterms {net inst} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
-        && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       lappend found $iterm
     }
   }

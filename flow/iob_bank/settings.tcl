@@ -91,9 +91,6 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set place_padding 0
 set ocv_derate 0.05
 set place_density 0.55
-# A diode beside each group input pin that has no diffusion in the abstract
-set place_pin_diodes_tcl flow/iob_bank/pin_diodes.tcl
-set pin_diode_cell sky130_fd_sc_hd__diode_2
 # Functional mode holds the test enables, whose nets reach every group and
 # some 3,200 flops. They get their buffer trees in electrical repair. Left
 # free through global placement, the scan enable's net stopped the resizer's

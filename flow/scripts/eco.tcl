@@ -659,13 +659,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 2]
   }
 }
-
-# The route stage's later diode rounds can leave a diode against a tie
-# cell's padding, on a route that is already clean, and the check then
-# stopped the ECO on cells that it did not place (DPL-0033, runs r41 and
-# r47). The cells placed here keep a free site on each side, so the check
-# runs without the padding.
-set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
 set changed [changed_cells]
 

@@ -86,11 +86,6 @@ if {[info exists port_diode_cell]} {
   }
   puts "Input port diodes: $diodes"
 }
-# Diodes on the hardened blocks' pins, where the level places them
-if {[info exists place_pin_diodes_tcl]} {
-  source $place_pin_diodes_tcl
-}
-
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 estimate_parasitics -placement
