@@ -49,7 +49,9 @@ the word open.
        clock report for the I/O registers: the I/O registers of all four
        groups lie within 0.105 ns of ``T`` at ss and 0.034 ns at ff, and
        flat pad timing passes with +0.024 ns of setup at ss and +0.158 ns
-       of hold at ff (run ``r32``). Closed
+       of hold at ff (run ``r32``). ``make check-pad-wires`` holds the top's
+       part of every pad path to 0.8 ns: at most 0.727 ns at ss (run
+       ``r43``). Closed
    * - R3
      - At DDR ratio 4 a transmit word taken at W1 by the fabric register, W2
        by the group and W3 by the serializer's word register loads one edge

@@ -20,7 +20,7 @@ earlier placement, and the pin positions from the abstract of run ``b9``;
 each says so in its run column. The reports in ``runs/``
 (``port_budgets.txt``, ``clock_arrival.txt``, ``flat_timing.txt``,
 ``ir_power.txt`` and ``physical.txt``), which the hand-off folder carries,
-are now generated from run ``r39e``, a later layout that is not signed off
+are now generated from run ``r43``, a later layout that is not signed off
 (the README lists what is open), so they differ from the release figures
 quoted here. Figures that rest on the groups' timing views or on the SRAMs'
 typical-only view are estimates and are marked so.

@@ -113,3 +113,10 @@ r39,4a2fd88,both,"make signoff in a clone at 4a2fd88, with the group's synthesis
 r39e,ee1e0fc,iob_bank,"make signoff again in r39's clone brought to ee1e0fc: the bank's ECO and later stages built again",0.047,0.0,0.040,0,0,224863,"ECO clock step takes out hold11606 (flat recovery of u_group0's falling-edge tristate registers +0.163 to +0.501 ns); group SIGNOFF PASS; bank SIGNOFF OPEN, only the latency spread (setup +0.047 ns ss, hold +0.040 ns ff); check-flat FAIL as in r39 (func ss -0.050 ns at pad_o[24], listed in signoff/pending); CLOCK PASS (insertion 4.998 ns, skew 0.569 ns ss and 0.224 ns ff); ANTENNA GDS PASS at both levels; every other own check passes; 12 HANDOFF SDC PASS; both levels' figures recorded with --record"
 r40,ee1e0fc,iob_bank,"trial: r39e's build with the bank's ECO setup margin at 0.15 ns (not committed), stopped at the group's sign-off",0.058,0.0,0.094,0,0,,"ECO resized pad_i input buffers only; flat func ss still -0.050 ns at pad_o[24]; change dropped (runs/antenna_r39.rst)"
 r41,3182267,iob_bank,"trial: pad corner repeaters buf_12 (not committed), the bank from its route in r39e's build",-0.111,-1.669,0.047,0,,,"route setup -0.111 ns ss; the ECO's first clock step stopped on DPL-0033, padding of the tie cell u_eye_ram3.g_macro.u_sram_18 (conb_1 on wmask0[2]), cause not traced; not timed flat, change dropped (runs/antenna_r39.rst)"
+r42,e105aaa,iob_bank,"trial: r39's group and the bank to its clock tree, the bank from its route at e105aaa and its ECO again at 608e5d6 (eco.tcl kept at 5bc4b5c, whose only change drops the corner repeaters' names)",0.523,0.0,0.058,0,0,,"pad port buffers at the corridor corners (14 repeaters taken out); first ECO found no padding cell to resize (all on ruled nets), at 608e5d6 top_edge_north_pad1 to clkdlybuf4s25_1 (north root 4.876 to 4.547 ns, groups 4.564 ns); PAD WIRES PASS (worst 0.727 ns, pad_o[24] 0.408 ns, r39e 1.021 ns); CLOCK PASS (top edge +0.049 ns ss); FLAT PASS (func ss +0.287 ns, pad_o[24] +0.540 ns; hold ff +0.058 ns); not signed off (runs/pad_wires_r43.rst)"
+r43,608e5d6,both,make signoff in a clean clone at 608e5d6,0.511,0.0,0.056,0,0,223920,"the same bank as r42; group SIGNOFF PASS; bank SIGNOFF FAIL in make signoff on record only (setup +0.511 ns against the recorded +0.047 ns), and run again with --record SIGNOFF OPEN with only the latency spread; FLAT PASS, CLOCK PASS, PAD WIRES PASS; ANTENNA GDS FAIL on the bank: u_group0/fab_tx_data[148] 414 against 400 on met2 (top's wire 205 in sign-off's check, the rest the group's met2 behind a port diode joined above met2) (runs/pad_wires_r43.rst)"
+r44,1e99a11,both,"clean clone at 1e99a11, stopped in the group's build",,,,,,,stopped when trial r45 showed the route-stage pin diodes' cost
+r45,1e99a11,iob_bank,"trial: r43's build, the bank from its route with 684 group pin diodes in the route stage (route.tcl kept at 608e5d6, the diodes sourced from pad_paths.tcl)",-0.123,-2.047,-0.057,,,,"cells beside the groups moved up to 14 um; routed clock moved (groups' registers 4.564 to 4.638 ns); first ECO clock step changed 187 cells and its routing met DRT-1231 at u_cal_seq1.settle_cycles[6]/RESET_B; stopped, diodes moved to placement (runs/pad_wires_r43.rst)"
+r46,c8985e7,both,"make signoff in a clean clone at c8985e7, brought to acd4c83 before the bank's route and to 5ebfa2c before its ECO",,,,,,,"404 group pin diodes held through the bank's placement; group SIGNOFF PASS; bank ECO: top word sink at 5.437 ns after the first clock round, 194 leaf buffers in the second, whose routing left top_edge_north_clk without wires; no bank database (runs/pad_wires_r43.rst)"
+r47,c8985e7,iob_bank,"trial: r43's group, the bank from placement at c8985e7 (404 pin diodes held through global placement), again from its route at acd4c83",-0.036,-0.283,0.392,,,,"route stopped first on pad_paths (pad_i[13]'s pin diode counted as a load), fixed in acd4c83; route setup -0.036 ns ss after the second repair; the first ECO clock step stopped on DPL-0033, route-stage diodes inside two conb_1 tie cells' padding (runs/pad_wires_r43.rst)"
+r48,d8e8230,both,"make signoff in a clean clone at d8e8230, stopped in the bank's ECO",,,,,,,"the same bank as r46 to its ECO; first clock round routed in nine attempts, latest top sink 5.449 ns, 182 leaf buffers in the second round; stopped, diodes and the ECO changes taken out in b50cd13 (runs/pad_wires_r43.rst)"

@@ -13,7 +13,7 @@ OpenROAD Tcl driven by make.
 
 ![bank after routing](runs/bank_route.png)
 
-The bank after routing (run `r39e`, commit ee1e0fc): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
+The bank after routing (run `r43`, commit 608e5d6): four groups in the middle tier over four SRAMs, the fabric and register tier at the top, the clock trunks in the middle channel and the lanes above the SRAMs.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -24,29 +24,35 @@ integration notes are `doc/integration.rst`.
 The bank is **not signed off**. Two items are open (see the table and
 `signoff/pending`). The requirements ask for a receive latency that is the
 same on every pin and ratio, and the bank's receive latency depends on the
-ratio and on each pin's slip. Flat timing misses setup at ss by 0.050 ns on
-`pad_o[24]`, a path that the bank's own timing, on the groups' views, reads
-at +0.047 ns. Everything else signs off.
+ratio and on each pin's slip. The bank's GDS, measured with the groups
+inside, has one net over its antenna ratio, `u_group0/fab_tx_data[148]` at
+414 against 400 on met2, which sign-off's check on the abstract passes.
+Everything else signs off, flat timing included.
 
-Run `r39e` is `make signoff` at 8 threads in the clone of run `r39` brought
-forward to ee1e0fc, which built the bank's ECO and the stages after it again
-(`runs/antenna_r39.rst`). `r39` itself was a clone at 4a2fd88 that took the
-group's synthesis, floorplan and power grid from an earlier build with the
-same inputs and built everything from the group's placement on. It gives
-SIGNOFF PASS at `iob_group` and SIGNOFF OPEN at `iob_bank`, where only the
-latency spread is open. Flat timing fails in func mode at ss on `pad_o[24]`
-and passes everywhere else; the clock report and every other own check
-pass, the GDS antenna check included. Both levels' figures were written to
-`runs/signoff.csv` from `r39e`'s build.
+Run `r43` is `make signoff` at 8 threads in a clean clone at 608e5d6
+(`runs/pad_wires_r43.rst`). It gives SIGNOFF PASS at `iob_group`, and at
+`iob_bank`, run again with `--record` on the same build, SIGNOFF OPEN with
+only the latency spread open. Flat timing, the clock report, the pad wire
+check and every other own check pass; the GDS antenna check passes on the
+group and fails on the bank by the one net above. Both levels' figures were
+written to `runs/signoff.csv` from `r43`'s build.
+
+Each pad port's buffer stands at the corner of its wire, in the lane above
+its pin, so the top's part of a pad path is one buffer and two wires, and
+`check-pad-wires` holds it to the pad budget's 0.8 ns. The bank's ECO brings
+the top's edge flops to the groups' registers, since with the groups as
+timing views the pad budgets count from the top's edge flops, and flat from
+every edge register. In run `r39e` they were 0.225 ns apart, the views put
+the pad outputs about 0.33 ns ahead of flat timing, and `pad_o[24]` failed
+flat by 0.050 ns; in `r43` it passes with +0.540 ns (`doc/spec.rst`, Floorplan
+and Clock tree).
 
 Sign-off's antenna check judges the bank's routed database, where a group
 or an SRAM is its abstract. `check-antenna-gds` measures the GDS with
-everything inside it by the technology LEF's rules, and on `r37`, a clean
-rebuild of the previous layout, it found 116 violations that sign-off had
-passed (worst 2025 against 400 on met3). The group's abstract now gives a
-pin diffusion only where it joins the pin on the pin's layer or below, and
-the group's output port buffers are held on their pins (`doc/spec.rst`,
-Antennas).
+everything inside it by the technology LEF's rules. The group's abstract
+gives a pin diffusion only where it joins the pin on the pin's layer or
+below, and the group's output port buffers are held on their pins
+(`doc/spec.rst`, Antennas).
 
 The RTL was changed after release 1.0 (commits 6c78e07, da68833 and
 263cf3f) and both levels were laid out again from synthesis. No ECO patch
@@ -59,26 +65,27 @@ count, is the nearest. The group grew from the plan's 700 x 440 um to
 
 | Target (ss 1.60 V 100 C, hold also ff) | Limit | Measured | Run |
 |---|---|---|---|
-| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.069 ns at ss, hold +0.076 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r39e` |
-| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.047 ns at ss, hold +0.040 ns at ff (an estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: **not met** at ss in func mode, setup -0.050 ns at `pad_o[24]`; shift mode +11.458 ns; hold +0.095 ns (func) and +0.067 ns (shift) at ff | `r39e` |
-| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | no pin over at either level | `r39e` |
-| Antennas | the technology LEF's ratios | sign-off's check on the routed databases passes at both levels; on the GDS with the groups and SRAMs inside, no net over the ratio at either level | `r39e` |
-| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r39e` |
-| Transmit latency | at most 4 word cycles, from the fabric edge to the first bit out, the same on every pin and ratio | 3.00 on every pin, ratio and run | `r39e` |
-| Receive latency | at most 4 word cycles, from the last bit captured to the fabric edge, the same on every pin and ratio | **not met**: 2.20 (SDR 10, slip 0) to 3.50 (DDR 4, slip 3), 2 + (2 + s)/R in SDR and 2 + (3 + s)/R in DDR for slip s; within 4 everywhere, but not the same on every pin and ratio (largest per run 2.30 to 3.50) | `r39e` |
-| Group utilization | 50% | 49.3% placed, 54.5% routed | `r39e` |
-| Channels between groups | at most 25 um | 24.52 um, all three | `r39e` |
-| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.998 ns at ss; skew 0.569 ns at ss and 0.224 ns at ff | `r39e` |
-| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.107 ns at ss and 0.049 ns at ff | `r39e` |
-| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.286 ns at ss and 0.097 ns at ff | `r39e` |
-| Hold buffers | under 8% of cell area | group 1.14%; bank 2.24% (1,463 top and 4 x 251 group buffers) | `r39e` |
-| Static IR drop | 1% group and 2% top | group 0.019% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r39e` |
-| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 241; top: chains of 342 and 343 and one of 138 (`pclk`); every chain returns its flush pattern | `r39e` |
-| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.449 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.094 ns (gate level, routed SDF) | `r39e` |
-| Four-state reset | no control output unknown | none unknown after release (gate level) | `r39e` |
-| SRAM read setup at ss | positive, an estimate | +8.491 ns on the routed bank, worst of the eight read ports | `r39e` |
-| Mutants | 85% and 70% | bank 93% and 80%, group 87% and 85% | `r39e` |
-| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 97.4% | `r39e` |
+| Edge clock, group | 90 MHz (11.111 ns) | sign-off: setup +0.069 ns at ss, hold +0.076 ns at ff, both modes at ss, tt and ff (SIGNOFF PASS) | `r43` |
+| Edge clock, bank | 90 MHz | sign-off, groups by their views: setup +0.511 ns at ss, hold +0.056 ns at ff (an estimate: group views and typical-only SRAM views). Flat with the groups' netlists and SPEF: setup +0.287 ns at ss in func mode (pad ports +0.346 ns) and +11.777 ns in shift mode; hold +0.058 ns at ff in both modes | `r43` |
+| Slew, capacitance, clock slew | 0.75 ns; clock 0.15 ns at tt | no pin over at either level | `r43` |
+| Antennas | the technology LEF's ratios | sign-off's check on the routed databases passes at both levels; on the GDS with the groups and SRAMs inside, none over at the group, **one net over** at the bank (`u_group0/fab_tx_data[148]`, 414 against 400 on met2) | `r43` |
+| Bank throughput, each direction | 11,500 Mb/s | 11,519 Mb/s rx and tx (bench, DDR ratio 10) | `r43` |
+| Transmit latency | at most 4 word cycles, from the fabric edge to the first bit out, the same on every pin and ratio | 3.00 on every pin, ratio and run | `r43` |
+| Receive latency | at most 4 word cycles, from the last bit captured to the fabric edge, the same on every pin and ratio | **not met**: 2.20 (SDR 10, slip 0) to 3.50 (DDR 4, slip 3), 2 + (2 + s)/R in SDR and 2 + (3 + s)/R in DDR for slip s; within 4 everywhere, but not the same on every pin and ratio (largest per run 2.30 to 3.50) | `r43` |
+| Group utilization | 50% | 49.3% placed, 54.5% routed | `r43` |
+| Channels between groups | at most 25 um | 24.52 um, all three | `r43` |
+| Top pad wires | 0.8 ns of the pad budget (0.84 ns with the late derate) at ss | at most 0.727 ns (`pad_i[25]`); outputs at most 0.445 ns | `r43` |
+| Clock insertion and skew | at most 6.0 ns and 0.7 ns | flat, routed: insertion at most 4.976 ns at ss; skew 0.535 ns at ss and 0.199 ns at ff | `r43` |
+| I/O registers within 0.15 ns of T | at ss and ff | flat, routed: 0.115 ns at ss and 0.052 ns at ff; the top's edge flops +0.049 ns and +0.018 ns from the groups' edge registers (own limit 0.1 ns) | `r43` |
+| `word_clk_out` after the fabric port registers' mean | at most 0.3 ns | 0.274 ns at ss and 0.092 ns at ff | `r43` |
+| Hold buffers | under 8% of cell area | group 1.14%; bank 2.24% (1,462 top and 4 x 251 group buffers) | `r43` |
+| Static IR drop | 1% group and 2% top | group 0.019% fed at its pins; bank 0.039% fed over its met5 pins, SRAMs at 5 mW each (estimate) | `r43` |
+| Scan shift at 20 MHz | chains of about 300 flops | group: 8 chains of 241; top: chains of 342 and 343 and one of 138 (`pclk`); every chain returns its flush pattern | `r43` |
+| Delay-line pulse distortion | a DDR bit (5.556 ns) | at most 0.449 ns at ss (STA, taps 0, 16 and 31); narrowest isolated bit through tap 31 5.094 ns (gate level, routed SDF) | `r43` |
+| Four-state reset | no control output unknown | none unknown after release (gate level) | `r43` |
+| SRAM read setup at ss | positive, an estimate | +8.493 ns on the routed bank, worst of the eight read ports | `r43` |
+| Mutants | 85% and 70% | bank 93% and 80%, group 87% and 85% | `r43` |
+| Coverage | 90% of lines and branches | group 100% and 98.3%, bank 99.3% and 97.4% | `r43` |
 
 The bank's sign-off figures rest on the groups' timing views and the SRAMs'
 typical-only view, so they are estimates; flat timing reads the groups'
@@ -86,7 +93,7 @@ netlists and SPEF and still the SRAMs' typical view.
 
 Each run is listed in `runs/runs.csv` with its commit; `runs/*.rst` record the
 runs that decided something, and `runs/signoff.csv` holds the figures of
-`r39e`'s sign-off at both levels.
+`r43`'s sign-off at both levels.
 
 ## Open items
 
@@ -104,22 +111,24 @@ runs that decided something, and `runs/signoff.csv` holds the figures of
   shows them; the sign-off command did not prove them equivalent. A trial
   that held every tap of every line for three checked word cycles in the
   `taps` run killed none of the eleven that run `r34` left, and was not kept.
-- Flat timing fails at ss in func mode by 0.050 ns on `pad_o[24]` (launch
-  from `u_group1`'s pin 8 falling-edge data register, through the pad
-  corner repeater). The bank's ECO works on the groups' views, which put
-  that path at +0.047 ns, above its 0.03 ns margin, so it left it as it
-  was. The path came with `r39`'s new group placement; `r38` passed flat.
-  Two trials did not mend it: a 0.15 ns ECO margin left the path as it was
-  (`r40`), and `buf_12` corner repeaters stopped in the ECO on a padding
-  check before flat timing (`r41`, `runs/antenna_r39.rst`).
-- `r39e` was built in `r39`'s clone after it was brought forward, and only
-  the bank's ECO and later stages were built again; `r39` took the group's
-  synthesis, floorplan and power grid from `r38`'s build. No clean clone has
-  been built at the final commit.
-- In the routed group 170 pins join their driver or diode only above met2,
-  each within a few microns of it, and carry no diffusion in the abstract.
-  The bank protects its own gates on them; a chip that reuses the abstract
-  must do the same.
+- The bank's GDS has one net over its antenna ratio:
+  `u_group0/fab_tx_data[148]` at 414 against 400 on met2, in `r43`. The
+  group's port diode on that input joins it only above met2, so the
+  abstract gives the pin no diffusion, and while met2 is etched the top's
+  wire (205 of the 400 in sign-off's check, which passes) shares the
+  group's own met2 and gate. That top net was routed anew with the rest of
+  the bank's new layout; `r39e` passed with the same group. Diodes beside
+  the 101 group input pins without diffusion, held through the bank's
+  placement, moved the top's clock tree and stopped the bank's ECO in runs
+  `r46` and `r48`, and were taken out (`runs/pad_wires_r43.rst`). The item
+  stays in `signoff/pending`.
+- `r43` was built at 608e5d6, and the flow at the final commit is that of
+  608e5d6; later commits change only documents and run records.
+- In the routed group 172 signal pins (101 inputs, 71 outputs) join their
+  driver or diode only above met2 and carry no diffusion in the abstract.
+  The bank's check protects its own gates on them but does not see the
+  group's metal and gates behind an input; a chip that reuses the abstract
+  must allow for both.
 
 ## Releases
 
@@ -175,8 +184,9 @@ a scratch session around the fixed wires of every other net, with the
 ruled clock trunks held as special nets (`runs/bank_closure.rst`). Our own checks, each with a
 `-selftest` target that feeds it a damaged input, are `check-scan`,
 `check-scan-bank`, `check-reset-x`, `check-delay-line-sim`,
-`check-delay-line-sta`, `check-layout`, `check-sram-read`, `check-flat`,
-`clock-report`, `check-antenna-gds` (antenna ratios on each level's GDS with
+`check-delay-line-sta`, `check-layout`, `check-sram-read`,
+`check-pad-wires` (the top's part of every pad path against the pad
+budget), `check-flat`, `clock-report`, `check-antenna-gds` (antenna ratios on each level's GDS with
 the groups and SRAMs inside), `check-levels` (hierarchical against flat timing by mode and
 corner), `check-handoff-sdc` (the standalone hand-off SDCs timed in a fresh
 session against the flow's timing) and `deliverables` (see `doc/spec.rst`,
