@@ -1,5 +1,5 @@
-Runs r42 and r43: pad wires and the top's edge registers
-=========================================================
+Runs r42 to r48: pad wires, the top's edge registers and group pin diodes
+=========================================================================
 
 Run ``r39e`` failed flat timing by 0.050 ns on ``pad_o[24]`` in func mode at
 ss, while the bank's own timing on the groups' views read the same path at
@@ -150,20 +150,17 @@ pin only above met2. It put the top's met2 at 205 against 400::
         Required ratio:  400.00 (Side area)
 
 The rest is the group's own met2 between the pin and its hold buffer, which
-no top check sees. The top's route of this net changed with the new pad
-chains, and ``r39e`` had passed the same group. The abstract has 172 signal
+no top check sees. That top net was routed anew with the rest of the
+new layout, and ``r39e`` had passed with the same group. The abstract has 172 signal
 pins without diffusion (101 inputs, 71 outputs).
-
-Commit 1e99a11 puts a ``diode_2`` in the row just outside the group, across
-from each of those pins, on the top's net (``flow/iob_bank/pin_diodes.tcl``,
-in the route stage before global routing): 684 diodes on the bank.
 
 Group pin diodes: runs r44 to r48
 ---------------------------------
 
 Commit 1e99a11 put a ``diode_2`` in the row just outside the group, across
 from each of the abstract's 172 signal pins without diffusion, on the top's
-net. ``r44`` was a clean clone at 1e99a11, stopped in its group build when
+net (``flow/iob_bank/pin_diodes.tcl``, in the route stage before global
+routing). ``r44`` was a clean clone at 1e99a11, stopped in its group build when
 the trial beside it showed the diodes' cost. In that trial, ``r45`` (``r43``'s
 build from the bank's route stage, 1e99a11), the 684 diodes went in during
 the route stage. Detailed placement pushed the cells beside the groups up to
@@ -171,7 +168,7 @@ the route stage. Detailed placement pushed the cells beside the groups up to
 4.638 ns at ss), the first ECO clock step changed 187 cells, and its routing
 met a pin without an access point::
 
-    [ERROR DRT-1231] Pin u_cal_seq1.settle_cycles\\[6\\]$_DFFE_PN0P_/RESET_B does not have access point
+    [ERROR DRT-1231] Pin u_cal_seq1.settle_cycles\[6\]$_DFFE_PN0P_/RESET_B does not have access point
     eco_route: attempt 2 ends; the next routes 12 of these nets again and 205 more: ...
 
 ``r45`` was stopped. Commit c8985e7 puts the diodes in before global
@@ -207,14 +204,15 @@ bank's route and to 5ebfa2c before its ECO, and ``r48`` a clean clone at
 d8e8230, which also gives the ECO's clock step the two-drive delay cells as
 finer steps. Both built the same bank up to its ECO. With the diodes the
 top's tree came out differently: the route left the south edge root's
-leaves at up to 0.89 ns of slew at ss, eight of the top's edge flops fell
-under the ECO's floor and were padded one by one, and after the first round
+leaves at up to 0.89 ns of slew at ss, eight top sinks that hang on no leaf
+buffer fell under the ECO's floor and were padded one by one, and after the first round
 a top word sink arrived at 5.449 ns at ss against 5.004 ns before it::
 
     Balance: 255 leaves, top sinks from 4.487 ns, latest sink 5.449 ns, floor 4.949 ns
     Balance: 0 root and 182 leaf buffers in 1 rounds, top sinks from 4.586 ns, latest sink 5.449 ns
 
-The second clock round then padded 182 leaves towards that sink. In ``r46``
+The second clock round then padded 194 leaves (``r46``) and 182 (``r48``)
+towards that sink. In ``r46``
 its routing lost the wires of the ruled net ``top_edge_north_clk`` and the
 ECO stopped::
 
