@@ -133,8 +133,9 @@ figures to ``runs/signoff.csv``, the bank gives::
 
     SIGNOFF OPEN iob_bank (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, faults, record
 
-Flat timing, the clock report, the pad wire check and every other own check
-passed, but the GDS antenna check found one net over its ratio on the bank::
+``make handoff RUN=r43`` gives 12 HANDOFF SDC PASS. Flat timing, the clock
+report, the pad wire check and every other own check passed, but the GDS
+antenna check found one net over its ratio on the bank::
 
     layer     ratio   limit  gate um2  junction  net: pins
     met2        414     400    0.1590    0.0000  u_group0/fab_tx_data[148]: u_group0/PIN/fab_tx_data[148] u_group0/hold7052/A u_group0/port_diode143/DIODE
